@@ -1,0 +1,401 @@
+=====================================
+Bodensee-ACQ specification
+=====================================
+
+Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-crosslink terminal modem.
+It captures 8-bit I/Q detector samples in bursts, transforms each frame of 256 samples, multiplies the frame spectrum by the conjugate spectrum of a code segment shifted by a Doppler bin, transforms the product back and searches the correlation for peaks.
+After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
+
+The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 80 MHz at ss_100C_1v60 with eight SRAM macros at four lanes.
+Ports and registers are given in the Bodensee-ACQ interface document.
+The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
+The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
+
+Sizing parameter
+================
+
+``LANES`` (a parameter of the top, range 3 to 5, default 4) sets the number of transform lanes.
+There are ``LANES + 1`` banks, so the block holds ``LANES + 4`` macros.
+The value is chosen at the first synthesis as the one whose placed cell count comes nearest 39,000.
+
+Normal operation
+================
+
+A sweep runs on one frame.
+The engine starts a sweep when ``CONTROL.ENABLE`` is set, no sweep is running and a frame is pending.
+Frames are swept in the order in which they complete.
+
+1. Lane 0 runs the forward transform of the frame.
+   Its first stage reads the frame from the ring memory and its last stage writes the held-spectrum memory.
+2. For each hypothesis, fill writes a bank with the held spectrum times the conjugate code spectrum, rotated by the Doppler bin.
+3. A lane takes a bank once fill has finished it and runs the inverse transform in place.
+4. When a lane finishes, its bank passes to detect and to fill, and the lane takes the next finished bank.
+5. Detect computes the magnitude squared of the valid lags, keeps the maximum of each hypothesis with its two neighbours and inserts it into a four-entry candidate list.
+   After the last hypothesis the best candidate drives the handoff port for one cycle.
+
+Hypotheses
+----------
+
+A sweep has 32 hypotheses ``h = 0 .. 31``.
+Hypothesis ``h`` uses code segment ``s = h >> 3`` and Doppler index ``i = h & 7``.
+Its Doppler bin is ``d = (DOPPLER.BASE + i * DOPPLER.STEP) mod 256``.
+Hypotheses are filled in increasing order of ``h``.
+The order in which they are transformed and detected follows the lanes and has no effect on the result.
+
+Capture and the ring
+====================
+
+Bursts
+------
+
+A burst starts with a sample that has ``sample_first`` set and continues with each further cycle in which ``sample_valid`` is high.
+Burst sample ``n`` is stored at ring position ``n`` (0 to 511), so every burst starts at position 0.
+Two samples share a ring word: word ``w`` holds positions ``2w`` and ``2w + 1``.
+
+.. table:: Ring word
+
+   ========  ====================
+   Bits      Content
+   ========  ====================
+   [7:0]     I of position 2w
+   [15:8]    Q of position 2w
+   [23:16]   I of position 2w + 1
+   [31:24]   Q of position 2w + 1
+   ========  ====================
+
+A word is written when its odd sample arrives.
+A lone even sample at the end of a burst is never written and belongs to no frame.
+Samples are ignored, and not counted, while ``CONTROL.ENABLE`` is clear and until the first ``sample_first`` after the engine is enabled.
+
+Frames
+------
+
+Frame ``f`` of a burst (``f`` = 0, 1, 2) holds burst samples ``128f`` to ``128f + 255``.
+It completes, and becomes pending, when sample ``128f + 255`` is written.
+A burst of 512 samples therefore gives three frames.
+Each frame carries its number ``f``, which enters the code phase.
+
+The ring is divided into four blocks of 128 positions.
+Frame ``f`` covers blocks ``f`` and ``f + 1``.
+A frame is protected from the moment it completes until its forward transform has finished, or until a re-arm or a disable discards it.
+
+Overrun
+-------
+
+Capture never writes a block that a protected frame covers.
+A sample that would be written there is dropped, and so is every later sample of the same burst, so that the burst forms no further frame.
+Every dropped sample increments ``DROPPED`` (saturating at 65,535) and sets ``STATUS.OVERRUN``.
+Samples beyond the 512th of a burst are dropped and counted in the same way.
+
+The pending queue holds up to three frames.
+This is enough, because a burst that finds any block protected loses the rest of its samples.
+
+The burst spacing at which no sample is lost follows from the sweep time ``T`` (the longest sweep, see Schedule) and the forward transform time ``F`` (2,100 cycles at most).
+A burst of 512 samples ending at cycle 0 forms frames at cycles -256, -128 and 0, which are swept one after another.
+The next burst writes block ``k`` from cycle ``B + 128k``, where ``B`` is the start of that burst.
+Block 0 is free after the forward transform of frame 0, block 1 after that of frame 1, and blocks 2 and 3 after that of frame 2, which ends at about ``2T + F``.
+A 512-sample burst is therefore loss-free when it starts at least ``2T + F - 256`` cycles after the end of the previous 512-sample burst.
+At four lanes this is about 42,000 cycles (525 us).
+A burst of 256 samples or fewer forms at most one frame and can follow after ``F + 128`` cycles.
+
+Arithmetic
+==========
+
+Formats
+-------
+
+Samples are signed 8-bit I and Q.
+Transform data are signed 16-bit I and Q in one 32-bit word, I in bits [15:0] and Q in bits [31:16].
+Code spectra are signed 8-bit I and Q, two bins per word.
+
+.. table:: Code memory word at address ``128 s + m``
+
+   ========  ======================
+   Bits      Content
+   ========  ======================
+   [7:0]     I of bin 2m, segment s
+   [15:8]    Q of bin 2m, segment s
+   [23:16]   I of bin 2m + 1
+   [31:24]   Q of bin 2m + 1
+   ========  ======================
+
+Rounding
+--------
+
+All rounding is half up on an arithmetic right shift:
+``rnd(z, n) = floor((z + 2^(n-1)) / 2^n)`` for ``n >= 1``, and ``rnd(z, 0) = z``.
+Every product and sum before a rounding is exact.
+
+Twiddle factors
+---------------
+
+The quarter-wave table has 65 entries, ``T[m] = floor(32767 * cos(pi * m / 128) + 0.5)`` for ``m = 0 .. 64``.
+For ``k = 0 .. 127`` the cosine and sine are
+
+- ``C[k] = T[k]`` and ``S[k] = T[64 - k]`` for ``k <= 64``,
+- ``C[k] = -T[128 - k]`` and ``S[k] = T[k - 64]`` for ``k > 64``.
+
+The forward transform uses ``W[k] = C[k] - j S[k]`` and the inverse ``W[k] = C[k] + j S[k]``.
+A complex product ``v * W`` has the exact parts ``Re = vr Wr - vi Wi`` and ``Im = vr Wi + vi Wr``.
+
+Block scaling
+-------------
+
+Each stage shifts its outputs right by ``sh`` = 0, 1 or 2 bits.
+``sh`` is chosen from ``M``, the largest component magnitude ``max(|I|, |Q|)`` over all 256 inputs of the stage:
+``sh = 2`` if ``M >= 16384``, ``sh = 1`` if ``M >= 8192``, and ``sh = 0`` otherwise.
+The inputs of a stage other than the first are the outputs of the stage before.
+The producer of a transform's input supplies the first stage's ``sh``: capture for the forward transform and fill for the inverse.
+The block exponent ``E`` of a transform is the sum of its eight shifts (0 to 16).
+
+A decimation-in-frequency stage grows a component by at most ``2 sqrt(2)`` and a decimation-in-time stage by at most ``1 + sqrt(2)``.
+After the shift every input component is below 8,192, so no output exceeds 23,170 and no butterfly can overflow.
+
+Forward transform
+-----------------
+
+The forward transform is a radix-2 decimation-in-frequency FFT of 256 points, natural order in and bit-reversed order out.
+Its input is ``x[n] = 128 * (i[n] + j q[n])`` for the frame's samples ``n = 0 .. 255``.
+So its first-stage ``M`` is 128 times the largest sample component magnitude of the frame.
+
+Stage ``t`` (0 to 7) has the span ``L = 128 >> t``.
+For every address ``a`` with ``(a & L) = 0``, with ``b = a + L`` and the twiddle index ``k = (a mod L) << t``:
+
+- ``u = x[a] + x[b]`` and ``v = x[a] - x[b]``, per component,
+- ``y[a] = rnd(u, sh)`` per component,
+- ``y[b] = rnd(v * W[k], 15 + sh)`` per component.
+
+After stage 7 the held memory holds ``held[a] = X[bitrev8(a)]`` and the forward exponent ``E_fwd``.
+
+Fill
+----
+
+For hypothesis ``(s, d)`` and every address ``a = 0 .. 255``, with ``c = code_s[(bitrev8(a) - d) mod 256]`` and ``h = held[a]``:
+
+- ``P_I = h_I c_I + h_Q c_Q`` and ``P_Q = h_Q c_I - h_I c_Q``,
+- ``bank[a] = rnd(P, 8)`` per component.
+
+The result fits 16 bits because ``|h| <= 32,767`` and ``|c| <= 181``.
+Fill reports the first-stage ``sh`` of the inverse transform from the largest component magnitude of the 256 words that it wrote.
+
+Inverse transform
+-----------------
+
+The inverse transform is a radix-2 decimation-in-time FFT of 256 points with the conjugate twiddles, bit-reversed order in and natural order out.
+Stage ``t`` (0 to 7) has the span ``L = 1 << t``.
+For every address ``a`` with ``(a & L) = 0``, with ``b = a + L`` and ``k = (a mod L) << (7 - t)``:
+
+- ``p = x[b] * W[k]``, exact,
+- ``y[a] = rnd(x[a] * 2^15 + p, 15 + sh)`` and ``y[b] = rnd(x[a] * 2^15 - p, 15 + sh)`` per component.
+
+After stage 7 the bank holds the correlation ``r[l]`` at address ``l`` and the inverse exponent ``E_inv``.
+
+Detection
+=========
+
+Lags
+----
+
+Code segments are 128 samples, zero-padded to 256 and transformed off the block.
+Overlap-save then makes lags 0 to 128 of each inverse transform valid.
+Detect reads addresses 0 to 128 and searches lags 0 to 127, so that frames advancing by 128 cover every lag once.
+A peak at lag ``l`` of segment ``s`` means that frame sample ``l`` lines up with the first sample of segment ``s``.
+
+Maximum per hypothesis
+----------------------
+
+``m2[l] = r_I[l]^2 + r_Q[l]^2`` (unsigned, below 2^30).
+The peak lag ``l*`` is the lag in 0 to 127 with the largest ``m2``, the lowest lag on a tie.
+Its three values are
+
+- ``early = m2[l* - 1] >> 6``, and 0 when ``l* = 0``, because lag -1 is not valid in the frame,
+- ``prompt = m2[l*] >> 6``,
+- ``late = m2[l* + 1] >> 6``, where lag 128 is valid.
+
+Each value fits 24 bits.
+
+Candidate list
+--------------
+
+Each hypothesis gives one candidate with the score ``m2[l*] * 4^E_inv`` (62 bits).
+The list keeps the four best candidates of the sweep, best first.
+A higher score ranks first, and on equal scores the lower hypothesis index.
+Because this order is total, the list does not depend on the order in which hypotheses are detected.
+The list is emptied at the start of every sweep and by a re-arm or disable.
+It is copied to the candidate registers when the handoff is raised.
+
+Handoff
+-------
+
+When all 32 hypotheses of a sweep are in the list, entry 0 drives the handoff outputs and ``handoff_valid`` is high for one cycle.
+The outputs hold their values until the next handoff.
+
+.. table:: Handoff values
+
+   ======================  ==========================================================
+   Output                  Value
+   ======================  ==========================================================
+   ``handoff_code_phase``  ``128 * ((s - f) mod 4) + l*``
+   ``handoff_doppler``     ``d``
+   ``handoff_early``       ``early``
+   ``handoff_prompt``      ``prompt``
+   ``handoff_late``        ``late``
+   ``handoff_exponent``    ``E_fwd + E_inv``
+   ======================  ==========================================================
+
+The code phase refers to the burst's first sample.
+Code sample ``128 * code_phase[8:7]`` (of the 512-sample code) lies at burst sample ``code_phase[6:0]``.
+The frame number enters because frames start 128 samples apart and re-arm, overrun and short bursts remove frames that the loops can't see.
+The magnitude squared of the unscaled correlation at each lag is ``value * 2^(6 + 2 * handoff_exponent)``.
+
+The handoff is raised at most 9 cycles after the sweep's last detector read (the edge at which the bank macro samples the address of lag 128 of the last hypothesis).
+The implementation takes 8.
+
+Re-arm and disable
+==================
+
+``handoff_rearm`` high at a rising edge of ``clk`` is a re-arm.
+A re-arm at edge ``n``
+
+- cancels every handoff that would rise at edge ``n + 1`` or later for the sweep in progress,
+- aborts the sweep in progress and discards every pending frame, which releases their ring protection,
+- empties the candidate list (not the candidate registers).
+
+A frame whose last sample is sampled at or before edge ``n`` is discarded.
+A frame whose last sample is sampled at edge ``n + 4`` or later is kept and swept.
+For edges ``n + 1`` to ``n + 3`` either outcome is allowed.
+The burst in progress continues, and acquisition restarts with the next frame that completes.
+
+Clearing ``CONTROL.ENABLE`` acts as a re-arm that lasts while the bit is clear.
+While it is clear, capture ignores samples and no sweep starts.
+``STATUS.BUSY`` falls within 8 cycles of the clear.
+
+Schedule and sweep time
+=======================
+
+The sweep time is counted from the later of the edge that samples a frame's 256th sample and the edge that raises the previous handoff, to the edge that raises this sweep's handoff.
+The requirement is ``22,000 * 4 / LANES`` cycles.
+
+A lane takes a bank only when fill has finished it, so that the first stage's shift rests on the complete maximum.
+Lanes start 256 cycles apart in the first round, because fill writes one bank at a time.
+Detect and fill of a returned bank take about 270 cycles, so from the second round the lanes settle 270 cycles apart.
+The hypotheses go to lanes in the order in which the lanes become free, so the lanes that start first take the extra hypotheses.
+
+.. table:: Sweep time estimate (cycles)
+
+   ================================================  =======  =======  =======
+   Item                                              3 lanes  4 lanes  5 lanes
+   ================================================  =======  =======  =======
+   Capture, start, forward transform with pipeline   2,100    2,100    2,100
+   First fill, behind the last forward stage         30       30       30
+   Start offset of the lane that finishes last       270      810      270
+   Inverse transforms of that lane, 2,080 each       11       8        7
+   Last detect and handoff                           280      280      280
+   Total                                             25,560   19,860   17,240
+   Requirement                                       29,333   22,000   17,600
+   ================================================  =======  =======  =======
+
+The inverse transform rows count 2,080 cycles per transform (22,880, 16,640 and 14,560).
+The testbench measures the sweep time and prints it as ``FIGURE sweep_cycles N``.
+
+Bank ownership
+==============
+
+Each bank is in one of four states: free, filled (with a hypothesis and its first-stage shift), owned by a lane, or done (holding a correlation).
+Fill and detect work on one bank at a time, the service bank.
+Detect reads a done bank while fill writes the next hypothesis into the same bank, in the same natural address order, at least four cycles behind detect's reads.
+A same-address read and write in one cycle of a 1rw1r macro returns undefined data, which this distance avoids.
+In the first round, and whenever no bank is done, fill writes a free bank.
+At the end of a sweep detect reads the last done banks with no fill behind it.
+One spare bank is enough at every lane count, because a lane that finishes waits for a filled bank (at most 14 cycles in the second round) rather than taking one that fill is still writing.
+
+Clocks and resets
+=================
+
+.. table:: Clocks
+
+   ===========  =======  ========  ========
+   Clock        Port     func      shift
+   ===========  =======  ========  ========
+   ``clk``      west     12.5 ns   40 ns
+   ``reg_clk``  south    40 ns     40 ns
+   ===========  =======  ========  ========
+
+The clocks are asynchronous to each other.
+The register-port domain holds only the port's handshake and its captured request and response registers.
+The register file, the memories and the whole engine are in the ``clk`` domain.
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register-port domain.
+Each asserts asynchronously and is released through a two-stage synchronizer in its own domain.
+The register port learns of a core reset through a two-stage synchronizer on ``reg_clk``.
+
+.. table:: Resets
+
+   ===============  ============  ======================================================================
+   Reset            Minimum low   What it does alone
+   ===============  ============  ======================================================================
+   ``rst_n``        200 ns        Clears the engine, the register file, the memories' control, the
+                                  handoff outputs and the candidate registers. Memory contents are
+                                  kept but undefined for the engine. A register transfer that is not
+                                  yet acknowledged is cancelled and served again after the reset. An
+                                  acknowledged transfer completes its handshake unchanged.
+   ``reg_rst_n``    320 ns        Clears the register port's handshake. ``reg_ack`` falls. A transfer
+                                  is either done once in full or not at all. The engine runs on.
+   ===============  ============  ======================================================================
+
+The minimum lengths are set by what each reset must clear.
+``rst_n`` must reach the register port through its synchronizer on ``reg_clk`` (three ``reg_clk`` periods, 120 ns) and then let the port drop its request (one more period).
+200 ns gives five ``reg_clk`` periods and 16 ``clk`` periods.
+``reg_rst_n`` must hold until the core has seen the request fall and dropped its response, which takes at most 12 ``clk`` periods (150 ns), and until that response has passed the port's synchronizer (two ``reg_clk`` periods, 80 ns).
+320 ns gives eight ``reg_clk`` periods.
+
+While ``rst_n`` is low, or within two ``clk`` edges after it rises, the sample and re-arm inputs are ignored.
+``CONTROL.ENABLE`` is clear after a core reset, so no sample is taken until software sets it.
+While either reset is low the register port accepts no request.
+A request held across a reset is served after both resets are high.
+
+Modes and scan
+==============
+
+.. table:: Modes
+
+   ======  ===========  =============  ==========  ==============
+   Mode    ``scan_en``  ``scan_mode``  ``clk``     ``reg_clk``
+   ======  ===========  =============  ==========  ==============
+   func    0            0              12.5 ns     40 ns
+   shift   1            1              40 ns       40 ns
+   ======  ===========  =============  ==========  ==============
+
+Full scan uses eight chains.
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``, so no chain changes clock and no lockup latch is needed.
+``scan_in`` and ``scan_out`` are gated by ``scan_mode`` at the ports, so functional mode sees constants there.
+The reset synchronizers pass the port reset straight through while ``scan_mode`` is high, so shifting never resets a chain.
+The SRAM wrappers hold both chip selects inactive while ``scan_mode`` is high, so neither shift nor capture writes a macro.
+The memories are therefore not covered by scan.
+Clock gates (``sky130_fd_sc_hd__sdlclkp``) stop idle lanes, fill, detect and capture, with ``scan_en`` as their test enable.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.4:1, wider than tall.
+It is sized at RTL freeze so that the synthesized cells with scan plus the macros fill 46% of the core.
+At four lanes the macros take 1.62 mm2 and the plan's cells about 0.55 mm2, which gives a core of about 2,570 x 1,835 um.
+
+The macros stand in two rows along the north and south edges, with a 60 um strip between each row and the core edge.
+A macro's bottom face carries port 0 and most of port 1's address.
+Only ``dout1``, ``clk1``, ``csb1`` and ``addr1[0]`` lie at its top.
+The north row holds ``u_ring`` at the west and then banks 0 to 2, unrotated (R0), so that the bottom face looks south into the centre band.
+The south row holds ``u_held`` at the west, then ``u_code`` and banks 3 and 4, mirrored (MX), so that the bottom face looks north.
+At five lanes the north row holds ``u_ring`` and banks 0 to 3 and the south row ``u_held``, ``u_code`` and banks 4 and 5.
+Channels between macros are at least 60 um and are sized from the core width.
+The core width is the larger of the width that utilization and aspect ratio give and the longest row at 60 um channels with its 20 um halos.
+
+The centre band holds capture at the west beside the sample pins, lane 0 between the ring and the held memory, fill above the held and code memories, lanes 1 to 3 under the banks, the scheduler and registers near the register pins, and detect and handoff at the east edge.
+
+Signals route on met1 to met4, and met5 carries power only.
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps that cross the macros and join their rings.
+The block is fed at the ends of its met5 straps on the west and east edges, and the IR analysis uses those points as sources.
+Each macro is taken at 5 mW, and the limit is a 3% drop on each rail.
+
+``clk`` enters at the west.
+Its tree reaches every flop and all sixteen SRAM clock pins, balanced together, and uses clock buffers of drive 4 or more only.
