@@ -149,7 +149,7 @@ The producer of a transform's input supplies the first stage's ``sh``: capture f
 The block exponent ``E`` of a transform is the sum of its eight shifts (0 to 16).
 
 A decimation-in-frequency stage grows a component by at most ``2 sqrt(2)`` and a decimation-in-time stage by at most ``1 + sqrt(2)``.
-After the shift every input component is below 8,192, so no output exceeds 23,170 and no butterfly can overflow.
+After the shift every input component is at most 8,192, so no output exceeds 23,170 and no butterfly can overflow.
 
 Forward transform
 -----------------
@@ -175,8 +175,10 @@ For hypothesis ``(s, d)`` and every address ``a = 0 .. 255``, with ``c = code_s[
 - ``P_I = h_I c_I + h_Q c_Q`` and ``P_Q = h_Q c_I - h_I c_Q``,
 - ``bank[a] = rnd(P, 8)`` per component.
 
-The result fits 16 bits because ``|h| <= 32,767`` and ``|c| <= 181``.
+The result fits 16 bits.
+The last forward stage has the span 1 and uses only ``W[0]``, so a held component is at most 16,384, and a fill output component is at most ``rnd(2 * 16,384 * 128, 8) = 16,384``.
 Fill reports the first-stage ``sh`` of the inverse transform from the largest component magnitude of the 256 words that it wrote.
+That shift is therefore 0 or 1, and 2 only for an output of exactly 16,384.
 
 Inverse transform
 -----------------
@@ -197,6 +199,9 @@ Lags
 ----
 
 Code segments are 128 samples, zero-padded to 256 and transformed off the block.
+The code memory holds, for each segment, the transform ``C[k] = sum c[n] exp(-j 2 pi k n / 256)`` over ``n = 0 .. 127``, unconjugated, in natural bin order, quantized to signed 8 bits with one scale for all four segments.
+Fill applies the conjugate.
+Doppler bin ``d`` then matches a carrier ``exp(+j 2 pi d n / 256)`` on the frame.
 Overlap-save then makes lags 0 to 128 of each inverse transform valid.
 Detect reads addresses 0 to 128 and searches lags 0 to 127, so that frames advancing by 128 cover every lag once.
 A peak at lag ``l`` of segment ``s`` means that frame sample ``l`` lines up with the first sample of segment ``s``.
@@ -246,7 +251,8 @@ The outputs hold their values until the next handoff.
 The code phase refers to the burst's first sample.
 Code sample ``128 * code_phase[8:7]`` (of the 512-sample code) lies at burst sample ``code_phase[6:0]``.
 The frame number enters because frames start 128 samples apart and re-arm, overrun and short bursts remove frames that the loops can't see.
-The magnitude squared of the unscaled correlation at each lag is ``value * 2^(6 + 2 * handoff_exponent)``.
+The magnitude squared of the correlation of the transform input (the samples times 128) with the stored code spectrum is ``value * 2^(6 + 2 * handoff_exponent)``, less 0.05% because the twiddles peak at 32,767 / 32,768 and less the rounding of each stage.
+The candidate ``INFO`` register's exponent field is this exponent for its own entry.
 
 The handoff is raised at most 9 cycles after the sweep's last detector read (the edge at which the bank macro samples the address of lag 128 of the last hypothesis).
 The implementation takes 8.
