@@ -1,0 +1,37 @@
+lassign $argv out_dir lanes
+set rtl_files [lrange $argv 2 end]
+set top bodensee_acq
+
+set_thread_count 8
+
+read_liberty -dont_use $::env(SYNTH_DONT_USE) $::env(SYNTH_CELL_LIB)
+# macro views last, since the first library sets the units
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+read_lef $::env(SYNTH_TECH_LEF)
+read_lef $::env(SYNTH_CELL_LEF)
+foreach lef $::env(SYNTH_MACRO_LEFS) {
+    read_lef $lef
+}
+
+# registers as written, so that the netlist pairs with the RTL register by register
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top -parameter LANES=$lanes {*}$rtl_files
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# clock gates are instantiated by the RTL, and an enable that is constant must not remove one
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+synthesize
+report_results
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+write_netlist $out_dir/$top.v

@@ -1,0 +1,9 @@
+# synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# place and route, through the OpenROAD flow scripts
+LAYOUT_EXE = /usr/local/bin/laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# layout steps run outside the flow
+LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash
