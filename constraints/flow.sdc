@@ -1,0 +1,14 @@
+set clk_period 12.5
+set reg_clk_period 40.0
+source constraints/clocks.sdc
+
+set sample_delay 5.6
+set handoff_delay 8.1
+set register_delay 20.0
+set scan_share 0.5
+source constraints/interfaces.sdc
+source constraints/crossings.sdc
+
+# scan_mode is held by case analysis in both sign-off modes and changes only while the clocks are
+# stopped, so the layout times no path from it. Paths through the gates that it selects are still timed.
+set_false_path -from [get_ports scan_mode]

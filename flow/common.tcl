@@ -1,0 +1,152 @@
+proc sram_role {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {(^|\.)u_code\.} $name]} {
+        return code
+    }
+    if {$master ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        return ""
+    }
+    if {[regexp {(^|\.)u_ring\.} $name]} {
+        return ring
+    }
+    if {[regexp {(^|\.)u_held\.} $name]} {
+        return held
+    }
+    if {[regexp {(^|\.)g_bank\[(\d+)\]\.u_bank\.} $name -> - bank]} {
+        return bank$bank
+    }
+    return ""
+}
+
+# {north {insts west to east} south {insts west to east}}
+# The south row holds the held and code memories and the last two banks, the north row the ring and
+# the other banks, so that neither row outgrows the other as lanes are added.
+proc sram_rows {} {
+    set roles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set role [sram_role $inst]
+        if {$role eq ""} {
+            utl::error FLW 901 "macro [$inst getName] ([[$inst getMaster] getName]) has no place in the floorplan"
+        }
+        dict set roles $role $inst
+    }
+    foreach role {ring held code bank0} {
+        if {![dict exists $roles $role]} {
+            utl::error FLW 902 "no $role memory found"
+        }
+    }
+    set banks [expr {[dict size $roles] - 3}]
+    if {[info exists ::env(LANES)] && $banks != $::env(LANES) + 1} {
+        utl::error FLW 903 "$banks banks found for LANES $::env(LANES)"
+    }
+    set north [list [dict get $roles ring]]
+    for {set bank 0} {$bank < $banks - 2} {incr bank} {
+        lappend north [dict get $roles bank$bank]
+    }
+    set south [list [dict get $roles held] [dict get $roles code]]
+    for {set bank [expr {$banks - 2}]} {$bank < $banks} {incr bank} {
+        lappend south [dict get $roles bank$bank]
+    }
+    return [dict create north $north south $south]
+}
+
+proc microns {dbu_value} {
+    expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc place_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::env(PLACE_SITE)]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    utl::error FLW 906 "no site $::env(PLACE_SITE)"
+}
+
+# rounded up to whole sites, so that every macro lies on the site grid
+proc on_sites {microns} {
+    set site_width [microns [[place_site] getWidth]]
+    expr {ceil($microns / $site_width - 1e-6) * $site_width}
+}
+
+# narrowest core width that holds a row at the smallest channel, with a halo at either end
+proc sram_row_width {insts} {
+    set width 0.0
+    foreach inst $insts {
+        set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
+    }
+    expr {$width + ([llength $insts] - 1) * [on_sites $::env(MACRO_CHANNEL)] + 2 * [on_sites $::env(MACRO_HALO)]}
+}
+
+# scan twin of a flip-flop master, or NULL; sky130hd names it with a leading s (dfrtp_1, sdfrtp_1)
+proc scan_twin {master} {
+    set name [$master getName]
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d+)$} $name -> family drive]} {
+        return NULL
+    }
+    set db [ord::get_db]
+    set twin [$db findMaster sky130_fd_sc_hd__s${family}_$drive]
+    if {$twin eq "NULL"} {
+        set twin [$db findMaster sky130_fd_sc_hd__s${family}_1]
+    }
+    if {$twin eq "NULL"} {
+        utl::error FLW 904 "$name has no scan twin"
+    }
+    return $twin
+}
+
+proc is_scan_flop {master} {
+    regexp {^sky130_fd_sc_hd__s(e?)df[a-z]+_\d+$} [$master getName]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 905 "no port $name"
+    }
+    return [$bterm getNet]
+}
+
+# removes a cell whose output no longer drives anything, and the tie cells or buffers behind it
+proc remove_dead_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength [$net getITerms]] == [llength $drivers] && [llength [$net getBTerms]] == 0} {
+            foreach driver $drivers {
+                remove_dead_driver $driver
+            }
+            if {[llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}

@@ -1,0 +1,70 @@
+export DESIGN_NAME = bodensee_acq
+export DESIGN_NICKNAME = bodensee_acq
+export PLATFORM = sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+BUILD_ROOT ?= $(PROJECT_ROOT)/build
+KIT_DIR ?= $(BUILD_ROOT)/kit
+export FLOW_HOOKS = $(PROJECT_ROOT)/flow
+
+# repair chooses no cell that the late kit bans, which leaves the ECO fewer to replace
+export DONT_USE_CELLS = $(shell sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(FLOW_HOOKS)/late_kit_banned.txt)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_ROOT)/synth/bodensee_acq.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# corners, with run-time copies of the SRAM views
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_slow.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_fast.lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+# floorplan
+export LANES ?= 4
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_MARGIN = 10
+export MACRO_HALO = 20
+export MACRO_CHANNEL = 60
+export MACRO_STRIP = 60
+export SRAM_TOP_PITCH = 6.9
+export SRAM_TOP_OFFSET = 0.8
+export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macro_place.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(FLOW_HOOKS)/blockages.tcl
+export TAPCELL_TCL = $(FLOW_HOOKS)/tapcell.tcl
+export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_HOOKS)/supply_pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2 met4
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
+
+# clock tree
+# Only drive 4 and up, which the late kit keeps. Timing is repaired in POST_CTS_TCL, once the
+# constraints have been read again with the port budgets counted from the built tree.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_HOOKS)/padding.tcl
+export POST_CTS_TCL = $(FLOW_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export LATE_KIT_BANNED = $(FLOW_HOOKS)/late_kit_banned.txt
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/padding.tcl

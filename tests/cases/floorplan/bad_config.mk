@@ -1,0 +1,9 @@
+export FLOORPLAN_UTILIZATION = 60
+export FLOORPLAN_ASPECT = 1.4
+export MACRO_HALO = 20
+export MACRO_CHANNEL = 60
+export MACRO_STRIP = 60
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2 met4
