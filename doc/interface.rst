@@ -72,6 +72,7 @@ The port is a four-phase request and acknowledge handshake on ``reg_clk``.
    It holds all four until it sees ``reg_ack`` high.
 2. The block performs the access and raises ``reg_ack``.
    For a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until ``reg_ack`` falls.
+   For a write, ``reg_rdata`` stays 0.
 3. The requester drops ``reg_req``.
 4. The block drops ``reg_ack``, and ``reg_rdata`` returns to 0.
    The requester may raise ``reg_req`` again once it sees ``reg_ack`` low.
@@ -130,6 +131,8 @@ A write to it while ``CONTROL.ENABLE`` is set or ``STATUS.BUSY`` is high is ackn
 Reads of configuration registers are always served.
 WC marks a counter that any write clears, and W1C a bit that a write of 1 clears.
 All registers are 0 after a core reset, ``IDENT`` aside.
+
+When an event and a register write meet in one cycle, a setting event wins over a write of 1 to ``OVERRUN`` or ``CONFIG_ERROR``, and a clearing write wins over an increment of ``DROPPED`` or ``SWEEPS``.
 
 ``STATUS.BUSY`` is high while a sweep runs or a lane, fill or detect has work in flight.
 ``STATUS.PENDING`` is high while at least one frame is pending, and ``PENDING_COUNT`` gives their number (0 to 3).

@@ -6,7 +6,7 @@ Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-cross
 It captures 8-bit I/Q detector samples in bursts, transforms each frame of 256 samples, multiplies the frame spectrum by the conjugate spectrum of a code segment shifted by a Doppler bin, transforms the product back and searches the correlation for peaks.
 After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
 
-The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 80 MHz at ss_100C_1v60 with eight SRAM macros at four lanes.
+The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 80 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
 Ports and registers are given in the Bodensee-ACQ interface document.
 The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
 The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
@@ -17,6 +17,20 @@ Sizing parameter
 ``LANES`` (a parameter of the top, range 3 to 5, default 4) sets the number of transform lanes.
 There are ``LANES + 1`` banks, so the block holds ``LANES + 4`` macros.
 The value is chosen at the first synthesis as the one whose placed cell count comes nearest 39,000.
+
+.. table:: First synthesis at each lane count (run ``lane-sizing``)
+
+   =====  ==========  =============  ===================
+   Lanes  Macros      Synthesized    Placed (estimate)
+   =====  ==========  =============  ===================
+   3      7           18,117         about 20,300
+   4      8           22,618         25,337 (placed)
+   5      9           26,721         about 30,000
+   =====  ==========  =============  ===================
+
+``LANES`` is therefore 5.
+The block then stays about a quarter under the planned 39,000 placed cells, because a lane takes about 4,300 cells against the plan's 4,500 and the other units take less than planned.
+The figure is reported as it is, and no logic is added to reach it.
 
 Normal operation
 ================

@@ -1,5 +1,5 @@
 module bodensee_acq #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
