@@ -1,22 +1,29 @@
 SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: place picture
+all: gds picture route-picture run-summary
 
 TOP = bodensee_acq
-LANES ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# The lane count is the RTL's own. LANES=N on the command line overrides it for a trial build, which
+# should then get build folders of its own (SYNTH_DIR, FLOW_DIR).
+LANES ?=
 
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
 KIT_DIR ?= $(BUILD)/kit
+VIEWS_DIR ?= $(BUILD)/views
+LATE_KIT_DIR ?= $(BUILD)/late_kit
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 THREADS = 8
@@ -25,6 +32,7 @@ THREADS = 8
 SRAM_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_slow.lib)
 SRAM_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_fast.lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
+KIT_VIEWS = $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS)
 
 $(KIT_DIR)/%_slow.lib $(KIT_DIR)/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/macro_views.py
 	python3 flow/macro_views.py --lib $< --corner slow --out $(KIT_DIR)/$*_slow.lib
@@ -33,7 +41,13 @@ $(KIT_DIR)/%_slow.lib $(KIT_DIR)/%_fast.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib f
 $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef flow/macro_views.py
 	python3 flow/macro_views.py --lef $< --out $@
 
-kit: $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS)
+kit: $(KIT_VIEWS)
+
+# corners of the timing views and reports
+SS_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_SLOW_LIBS)
+FF_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
+SS_RC_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+FF_RC_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 # a stage is redone when the content of its inputs changes, not their dates
 define content_stamp
@@ -59,7 +73,7 @@ $(SYNTH_DIR)/inputs.sha256: $(SRAM_SLOW_LIBS) $(SRAM_LEFS) FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL found"; exit 1; }
-	$(SYNTH_RUN) $(abspath $(SYNTH_DIR)) $(LANES) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_RUN) $(abspath $(SYNTH_DIR)) "$(LANES)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 flow/count_banned.py $@ -o $(SYNTH_DIR)/cell_count.rpt
 
 synth: $(SYNTH_NETLIST)
@@ -68,30 +82,174 @@ synth: $(SYNTH_NETLIST)
 late-kit-list:
 	python3 flow/late_kit_banned.py $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib -o flow/late_kit_banned.txt
 
-# layout through the OpenROAD flow scripts
+# the late kit release, derived from the installed kit for the ECO
+late-kit:
+	cd flow && python3 late_kit.py --layer-rc $(PLATFORM_DIR)/setRC.tcl \
+		--rules $(foreach corner,min nom max,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(corner).calibre) \
+		--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(abspath $(LATE_KIT_DIR))
+	cmp <(cut -d' ' -f1 $(LATE_KIT_DIR)/banned.txt) <(sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' flow/late_kit_banned.txt)
+
+# layout through the OpenROAD flow scripts, stage by stage
 FLOW_RESULTS = $(FLOW_DIR)/results/sky130hd/$(TOP)/base
+FLOW_LOGS = $(FLOW_DIR)/logs/sky130hd/$(TOP)/base
+FLOW_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(TOP)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) BUILD_ROOT=$(abspath $(BUILD)) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) KIT_DIR=$(abspath $(KIT_DIR)) LANES=$(LANES) $(FLOW_TOOL_VARS)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) \
-	$(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS)
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) KIT_DIR=$(abspath $(KIT_DIR)) $(FLOW_TOOL_VARS)
+STAGE_INPUTS = flow/config.mk flow/common.tcl flow/padding.tcl flow/late_kit_banned.txt $(wildcard constraints/*.sdc) $(KIT_VIEWS)
 
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_NETLIST) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS) FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),LANES=$(LANES))
+# DEF of a stage's database and its count of instances that the late kit bans
+define stage_def
+	LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_DIR)/$(2).def $(LAYOUT_RUN) flow/write_def.tcl \
+		> $(FLOW_DIR)/$(2)_def.log 2>&1 || { tail -5 $(FLOW_DIR)/$(2)_def.log; exit 1; }
+	python3 flow/count_banned.py $(FLOW_DIR)/$(2).def -o $(FLOW_DIR)/$(2)_cells.rpt
+endef
 
-$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256 $(SYNTH_NETLIST)
-	rm -rf $(FLOW_RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+	flow/blockages.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_NETLIST) $(KIT_VIEWS) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_DIR)/objects
 	$(FLOW) do-yosys do-1_synth do-floorplan
-	LAYOUT_ODB=$(FLOW_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/floorplan_def.log 2>&1
-	python3 flow/count_banned.py $@ -o $(FLOW_DIR)/floorplan_cells.rpt
+	$(call stage_def,2_floorplan,floorplan)
 
-$(FLOW_DIR)/place.def: $(FLOW_DIR)/floorplan.def
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) flow/pins.tcl flow/scan_stitch.tcl
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.def FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 	$(FLOW) do-place
-	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/place_def.log 2>&1
-	python3 flow/count_banned.py $@ -o $(FLOW_DIR)/place_cells.rpt
+	$(call stage_def,3_place,place)
+
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
+	rm -f $(FLOW_RESULTS)/4_*
+	$(FLOW) run RUN_SCRIPT="$(abspath flow/cts.tcl) -metrics $(abspath $(FLOW_LOGS))/4_1_cts.json" RUN_LOG_NAME_STEM=4_1_cts \
+		> $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	$(FLOW) do-4_cts
+	$(call stage_def,4_cts,cts)
+	$(call clock_report,4_cts,$(FLOW_DIR)/cts_clocks.rpt,)
+
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/pre_global_route.tcl flow/post_global_route.tcl
+
+$(FLOW_DIR)/grt.sha256: $(FLOW_DIR)/cts.def FORCE
+	$(call content_stamp,$(GRT_INPUTS))
+
+# detailed routing starts only from a global route without overflow
+$(FLOW_DIR)/grt.rpt: $(FLOW_DIR)/grt.sha256
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_REPORTS)/global_route_overflow.rpt
+	$(FLOW) do-5_1_grt
+	cat $(FLOW_REPORTS)/global_route_overflow.rpt
+	grep -q '^global route overflow: 0 ' $(FLOW_REPORTS)/global_route_overflow.rpt
+	cp $(FLOW_REPORTS)/global_route_overflow.rpt $@
+
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS)
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/grt.rpt FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_def,5_route,route)
+
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(STAGE_INPUTS)
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.def FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) do-finish
+	cp $(FLOW_RESULTS)/6_final.def $@
+	python3 flow/count_banned.py $@ -o $(FLOW_DIR)/final_cells.rpt
+	$(call clock_report,6_final,$(FLOW_DIR)/final_clocks.rpt,$$rules)
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.def
+	$(FLOW) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 floorplan: $(FLOW_DIR)/floorplan.def
 place: $(FLOW_DIR)/place.def
+cts: $(FLOW_DIR)/cts.def
+grt: $(FLOW_DIR)/grt.rpt
+route: $(FLOW_DIR)/route.def
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/$(TOP).gds
+
+# skew and insertion delay of both clocks, each mode and corner in a session of its own
+define clock_report
+	rm -f $(2)
+	printf '%-8s %-6s %-6s %6s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks \
+		min_ns mean_ns max_ns skew_ns flops_ns srams_ns pin_slew tree_slew > $(2)
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(SS_RC_RULES); else libs="$(FF_LIBS)"; rules=$(FF_RC_RULES); fi; \
+			LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LIB_FILES="$$libs" MODE_SDC=constraints/$$mode.sdc MODE=$$mode \
+			CORNER=$$corner RC_RULES=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(2:.rpt=_$${corner}.spef) REPORT=$(2) \
+			$(LAYOUT_RUN) scripts/clock_report.tcl > $(2:.rpt=_$${mode}_$${corner}.log) 2>&1 \
+				|| { tail -5 $(2:.rpt=_$${mode}_$${corner}.log); exit 1; }; \
+		done; \
+	done
+	cat $(2)
+endef
+
+# instances of banned cells at every stage
+STAGE_COUNTS = $(SYNTH_DIR)/cell_count.rpt $(foreach stage,floorplan place cts route final,$(FLOW_DIR)/$(stage)_cells.rpt)
+
+$(FLOW_DIR)/banned.rpt: $(FLOW_DIR)/final.def
+	for report in $(STAGE_COUNTS); do \
+		stage=$$(basename $$report .rpt); stage=$${stage%_cells}; stage=$${stage/cell_count/synth}; \
+		printf '%-10s %8s cells %6s banned\n' $$stage $$(sed -n 's/^cells //p' $$report) \
+			$$(sed -n 's/^late_kit_banned //p' $$report); \
+	done | tee $@
+
+banned: $(FLOW_DIR)/banned.rpt
+
+# figures of each stage, for the record of the run
+$(FLOW_DIR)/run_summary.txt: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/banned.rpt flow/run_summary.py
+	python3 flow/run_summary.py --logs $(FLOW_LOGS) --reports $(FLOW_REPORTS) --flow $(FLOW_DIR) --synth $(SYNTH_DIR) -o $@
+
+run-summary: $(FLOW_DIR)/run_summary.txt
+
+# hand-off views of the final database
+# Each corner's timing model is written in a session that holds only that corner, from the final
+# constraints without the port drivers, which name the slow library and would enter every arc.
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+	$(foreach corner,ss ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef &: $(FLOW_DIR)/final.def flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in ss ff; do \
+		if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(SS_RC_RULES); other=fast; else libs="$(FF_LIBS)"; rules=$(FF_RC_RULES); other=slow; fi; \
+		grep -v -e '^set_driving_cell' -e "_lib_$$other/" $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/model_$$corner.sdc; \
+		LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$$libs" RC_RULES=$$rules CORNER=$$corner \
+		VIEW_SDC=$(VIEWS_DIR)/model_$$corner.sdc VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(TOP) \
+		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.def flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_LEF=$@ $(LAYOUT_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/$(TOP).sdc
+
+views: $(VIEW_FILES)
 
 # floorplan and scan targets, on the placed layout
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
@@ -116,12 +274,66 @@ check-floorplan-test: $(SRAM_LEFS)
 	done; \
 	echo "check-floorplan-test: the bad floorplan fails, as it must: $$(grep -c '^MISS' $(BUILD)/check_floorplan_test.log) misses"
 
-# picture of the placed layout
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def
+# CI: the flow through placement, its checks, and the placed netlist proved against the RTL
+CI_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+CHECK_LAYOUT = LIB_FILES="$(SS_LIBS)" REPORT_DIR=$(FLOW_DIR) $(LAYOUT_RUN) scripts/check_layout.tcl
+
+# the layout once, then the constraints of each mode
+check-layout: $(FLOW_DIR)/place.def
+	@status=0; \
+	for sdc in layout $(CI_SDC); do \
+		log=$(FLOW_DIR)/check_layout_$$(basename $$sdc .sdc).log; \
+		LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb SDC_FILE=$${sdc%layout} $(CHECK_LAYOUT) > $$log 2>&1 || status=1; \
+		grep -E '^(ok|FAIL|      |layout check)' $$log || { echo "check-layout: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+$(FLOW_DIR)/eqcheck.log: $(FLOW_DIR)/place.def
+	$(EQCHECK_RUN) $(FLOW_DIR)/eqcheck $(FLOW_RESULTS)/3_place.odb "$(LANES)" $(RTL_FILES) > $@.new 2>&1 \
+		|| { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $@
+
+eqcheck: $(FLOW_DIR)/eqcheck.log
+
+ci-flow: check-layout check-floorplan eqcheck
+
+# each failure that ci-flow looks for, on an input that has it
+LAYOUT_FAILURES = tests/cases/ci_flow/unmatched_port.sdc:'FAIL  .*constraint matches nothing: get_ports scan_enable' \
+	tests/cases/ci_flow/unconstrained_output.sdc:'FAIL  .*unconstrained endpoints' \
+	tests/cases/ci_flow/bad_macros.def:'FAIL  macro g_bank.0..u_bank.u_macro .* outside the core' \
+	tests/cases/ci_flow/bad_macros.def:'FAIL  macro g_bank.1..u_bank.u_macro overlaps g_bank.2..u_bank.u_macro' \
+	tests/cases/ci_flow/bad_macros.def:'FAIL  macro u_held.u_macro .* off the manufacturing grid' \
+	tests/cases/ci_flow/bad_macros.def:'FAIL  1 supply pins unconnected, first u_capture.count_q/VPWR'
+
+ci-flow-test: $(FLOW_DIR)/place.def $(SRAM_LEFS)
+	@for case in $(LAYOUT_FAILURES); do \
+		input=$${case%%:*}; wanted=$${case#*:}; log=$(BUILD)/ci_flow_test_$$(basename $$input).log; \
+		if [ $${input##*.} = sdc ]; then \
+			LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb SDC_FILE=$$input $(CHECK_LAYOUT) > $$log 2>&1; \
+		else \
+			LAYOUT_DEF=$$input LEF_FILES="$(CHECK_LEFS)" $(CHECK_LAYOUT) > $$log 2>&1; \
+		fi; \
+		status=$$?; test $$status -eq 1 || { echo "ci-flow-test: $$input exits $$status, 1 expected"; exit 1; }; \
+		grep -qE "$$wanted" $$log || { echo "ci-flow-test: $$input has no line $$wanted"; exit 1; }; \
+		echo "ci-flow-test: $$input fails, as it must: $$(grep -E "$$wanted" $$log | head -1)"; \
+	done
+
+# pictures of the placed and the routed layout
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
-picture: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/route.def flow/picture.tcl
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/route_picture.log; exit 1; }
 
-.PHONY: all synth kit late-kit-list floorplan place check-floorplan check-floorplan-test picture FORCE
+picture: $(FLOW_DIR)/place.png
+route-picture: $(FLOW_DIR)/route.png
+
+.PHONY: all synth kit late-kit-list late-kit floorplan place cts grt route final gds banned run-summary views \
+	check-floorplan check-floorplan-test check-layout eqcheck ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
+
+# testbench runs
+include tools/sim.mk

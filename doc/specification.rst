@@ -14,7 +14,7 @@ The bit-exact reference model (``model/acq_model.py``) implements this specifica
 Sizing parameter
 ================
 
-``LANES`` (a parameter of the top, range 3 to 5, default 4) sets the number of transform lanes.
+``LANES`` (a parameter of the top, range 3 to 5, default 5) sets the number of transform lanes.
 There are ``LANES + 1`` banks, so the block holds ``LANES + 4`` macros.
 The value is chosen at the first synthesis as the one whose placed cell count comes nearest 39,000.
 
