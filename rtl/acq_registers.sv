@@ -97,8 +97,11 @@ module acq_registers #(
     end
   end
 
+  // write crosses from reg_clk, so it is taken only with the synchronized request
   always_ff @(posedge clk) begin
-    code_write <= write;
+    if (code_access) begin
+      code_write <= write;
+    end
   end
 
   // write data go out through rdata, which the port ignores for a write

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/bodensee_acq.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/bodensee_acq.gds"
 
 # modes
 [[mode]]
@@ -28,3 +28,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and their port gates are stitched by the layout flow after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_bridge_reset.meta", "u_bridge_reset.released"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a two-stage synchronizer on clk, and on reg_clk for the register port's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.meta", "u_port_reset.released"]
+modes = ["func"]
+reason = "register-port reset pin, asserted at once and released through a two-stage synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_registers.response"]
+reason = "four-phase request and response levels of the register port, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.address", "u_register_port.wdata", "u_register_port.write"]
+reason = "held by the register port from acceptance until the response falls, read by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "loaded before the response rises and held until the request falls, taken by the port only after the synchronized response rises"
