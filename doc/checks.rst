@@ -1,0 +1,110 @@
+=========================
+Bodensee-ACQ own checks
+=========================
+
+Four targets of the Bodensee-ACQ specification are not measured by the sign-off command, so the project checks them with short scripts of its own.
+Each check reads what the flow or the simulator wrote, prints what it compared, and exits non-zero on a miss.
+A check that cannot run fails as well, for example on a missing netlist or report, an unparsed line, or a simulation that stops early.
+The make targets are kept in the make include under ``tools/``.
+
+.. table:: Checks
+
+   =======================  ==========================================  ===============================================
+   Target                   Reads                                       Rule
+   =======================  ==========================================  ===============================================
+   ``scan-sim``             final netlist of the flow, the flow's       every chain shifts a pattern of its own at its
+                            scan stitch report                          stitched length, no chip select is asserted
+   ``latency-check``        RTL and final netlist, the ``workload``     at most 9 cycles from the last detector read
+                            test case                                   to ``handoff_valid``
+   ``utilization-check``    floorplan DEF, technology, cell and SRAM    46% within 0.5 percentage point
+                            LEF
+   ``banned-check``         the flow's banned-cell count per stage      no layout stage adds a cell that the late kit
+                                                                        bans
+   =======================  ==========================================  ===============================================
+
+``make checks`` runs all four, and ``make checks-test`` runs each on its bad input.
+
+Scan shift simulation
+=====================
+
+The check first traces the chains in the final netlist.
+It follows every ``SCD`` pin back to the ``Q`` that drives it, through buffers and inverters, and each chain end to its port.
+The port gates are found by their function, an AND or NAND with ``scan_mode`` on one input, because repair may remap them under other names.
+Chain ``k`` must run from ``scan_in[k]`` to ``scan_out[k]``, and every scan flip-flop must lie on exactly one chain.
+Chains 0 to 6 must be clocked by ``clk`` alone and chain 7 by ``reg_clk`` alone, with clock gates passed through.
+Each traced length must equal the stitch report, and the positions of the reset synchronizer flip-flops are printed.
+
+The simulation then runs the final netlist with the PDK's functional cell models at zero delay and the SRAM models, with four-state values from an unknown start.
+Both clocks run at 40 ns, ``reg_clk`` 10 ns after ``clk``.
+``rst_n`` and ``reg_rst_n`` stay high and ``scan_mode`` stays 1 throughout.
+
+1. With ``scan_en`` at 1, each chain is fed its own 16-bit LFSR stream for the longest chain plus 64 cycles.
+2. ``scan_en`` is 0 for one rising edge of each clock, the capture cycle.
+3. With ``scan_en`` at 1 again, each chain is fed the complement of its stream for the same number of cycles.
+
+From the cycle that equals a chain's length on, ``scan_out[k]`` must equal the bit that entered that many cycles earlier, with the chain's traced inversion applied.
+The lengths are taken from the stitch report, so a netlist that differs from it fails the simulation as well as the trace.
+Every flip-flop therefore holds the 64 compared bits in both polarities, and a reset during shift corrupts them (review finding R4).
+A repeating pattern such as 0011 is avoided because it would hide a length error of a multiple of its period, and the streams differ between chains so that crossed chains are seen.
+
+A monitor is bound into every SRAM macro model.
+At each falling edge of each macro clock it samples ``csb0`` and ``csb1`` and the values that the model took at the rising edge before, and all of them must be 1 during shift and capture (review findings R4 and R8).
+The number of monitored macros must equal the number of macros in the netlist.
+
+The simulation runs at zero delay, so it shows the connections and the logic of shift and capture, while hold on the shift paths is left to the timing sign-off of the shift mode.
+In a two-state Verilator build of a routed netlist of this flow, flip-flops on deeper clock branches took the new value of the flip-flop before them, which made chains 0 to 4 shift 5 to 23 flip-flops short.
+The check therefore runs in the simulator with four-state values, in which every chain shifts at its stitched length.
+
+Handoff latency
+===============
+
+The specification (Handoff) bounds the handoff at 9 cycles after the sweep's last detector read, which is the edge at which the bank macro samples the address of lag 128 of the last hypothesis.
+The testbench holds each reset low for its minimum length, loads the code memory and ``DOPPLER`` of the ``workload`` case through the register port, and sets ``CONTROL.ENABLE``.
+It then drives the case's first 256 samples as one burst, so that one sweep runs.
+The SRAM monitor records the last rising edge of ``clk`` at which a bank macro has ``csb1`` low and ``addr1`` at 128.
+The latency is the number of ``clk`` edges from that edge to the edge that raises ``handoff_valid``.
+The handoff outputs must also equal candidate 0 of the reference model for that frame, so that the latency is measured on a correct sweep.
+
+The check runs on the RTL and on the final netlist and prints ``latency N cycles`` for each.
+It fails above ``LATENCY_LIMIT``, which holds that bound.
+
+Starting utilization
+====================
+
+The floorplan DEF is read after the scan swap and macro placement.
+The cell area is that of every standard cell in it except taps, fill, decap and antenna cells, from the LEF sizes, so it includes the scan flip-flops and the scan port gates.
+The macro area is that of every block in it.
+The core is the bounding box of the rows.
+
+The utilization is the sum of both areas over the core area, and must be 46% within 0.5 percentage point.
+The target is given to a whole percent, which is what the tolerance allows.
+Snapping the core to the site and row grid moves the figure by less than 0.1 point, and the scan area is measured after the swap rather than estimated, so any larger difference means that the outline was not sized from the target.
+
+Banned cells
+============
+
+The per-stage report gives the instance count and the number of instances that the late kit bans, at synthesis and after floorplan, placement, clock tree, routing and finishing.
+Closure's repair may use only cells that both kits keep (review finding R9).
+Every layout stage must therefore have no more banned instances than synthesis and no more than the stage before it.
+A missing stage or an unparsed line fails.
+
+Bad inputs
+==========
+
+Each test target passes only when its check fails on the bad input, and each was run and seen to fail there.
+
+.. table:: Bad inputs
+
+   ===========================  =================================================================  ==========================
+   Target                       Bad input                                                          Outcome
+   ===========================  =================================================================  ==========================
+   ``scan-sim-test``            a copy of the final netlist in which a sed script, written at      trace and simulation fail
+                                test time, swaps the ``SCD`` nets of two flip-flops (the 100th
+                                and 500th plainly named ``SCD`` nets)
+   ``latency-check-test``       a copy of the RTL with ``tests/cases/latency/delayed_handoff.      latency 10 cycles, fails
+                                patch``, which raises ``handoff_valid`` two cycles later
+   ``utilization-check-test``   ``tests/cases/utilization/wide_core.def`` (42.23%), beside         the first fails, the
+                                ``on_target.def`` (46.00%), which must pass                        second passes
+   ``banned-check-test``        ``tests/cases/banned/hold_repair.rpt``, in which the clock tree    fails
+                                stage adds 1,704 banned delay cells
+   ===========================  =================================================================  ==========================
