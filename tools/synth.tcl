@@ -20,7 +20,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top -parameter LANES=$lanes {*}$rtl_files
+# the lane count is the RTL's, unless a trial build gives one
+set parameters {}
+if {$lanes ne ""} {
+    lappend parameters -parameter LANES=$lanes
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # clock gates are instantiated by the RTL, and an enable that is constant must not remove one
@@ -29,7 +34,8 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize
+# the stages guide the equivalence check of the placed netlist
+synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
