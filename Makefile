@@ -2,7 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: gds picture route-picture run-summary
+all: gds picture route-picture views run-summary
 
 TOP = bodensee_acq
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -49,10 +49,16 @@ FF_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
 SS_RC_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 FF_RC_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-# a stage is redone when the content of its inputs changes, not their dates
+# A stage is redone when the content of its inputs changes, not their dates. Comment lines of
+# scripts and settings do not count.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ for file in $(1); do \
+		case $$file in \
+			*.mk|*.tcl|*.sdc) echo "$$(grep -v '^[[:space:]]*#' $$file | sha256sum | cut -d' ' -f1)  $$file";; \
+			*) sha256sum $$file;; \
+		esac; \
+	done; echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -88,6 +94,16 @@ late-kit:
 		--rules $(foreach corner,min nom max,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(corner).calibre) \
 		--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(abspath $(LATE_KIT_DIR))
 	cmp <(cut -d' ' -f1 $(LATE_KIT_DIR)/banned.txt) <(sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' flow/late_kit_banned.txt)
+
+# the derivation must stop on a kit whose layer RC lacks a layer
+late-kit-test:
+	@cd flow && python3 late_kit.py --layer-rc $(abspath tests/cases/late_kit/layer_rc_without_met3.tcl) \
+		--rules $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+		--liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --out $(abspath $(BUILD)/late_kit_test) \
+		> $(abspath $(BUILD)/late_kit_test.log) 2>&1; \
+	status=$$?; test $$status -ne 0 || { echo "late-kit-test: exit 0, a failure expected"; exit 1; }; \
+	grep -q 'no capacitance of met3' $(abspath $(BUILD)/late_kit_test.log) || { echo "late-kit-test: met3 not named"; exit 1; }; \
+	echo "late-kit-test: the kit without met3 is refused, as it must: $$(tail -1 $(abspath $(BUILD)/late_kit_test.log))"
 
 # layout through the OpenROAD flow scripts, stage by stage
 FLOW_RESULTS = $(FLOW_DIR)/results/sky130hd/$(TOP)/base
@@ -136,7 +152,6 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
 		> $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 	$(FLOW) do-4_cts
 	$(call stage_def,4_cts,cts)
-	$(call clock_report,4_cts,$(FLOW_DIR)/cts_clocks.rpt,)
 
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/pre_global_route.tcl flow/post_global_route.tcl
 
@@ -151,7 +166,7 @@ $(FLOW_DIR)/grt.rpt: $(FLOW_DIR)/grt.sha256
 	grep -q '^global route overflow: 0 ' $(FLOW_REPORTS)/global_route_overflow.rpt
 	cp $(FLOW_REPORTS)/global_route_overflow.rpt $@
 
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS)
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/pre_detail_route.tcl
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/grt.rpt FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
@@ -170,7 +185,6 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
 	$(FLOW) do-finish
 	cp $(FLOW_RESULTS)/6_final.def $@
 	python3 flow/count_banned.py $@ -o $(FLOW_DIR)/final_cells.rpt
-	$(call clock_report,6_final,$(FLOW_DIR)/final_clocks.rpt,$$rules)
 
 $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.def
 	$(FLOW) do-gds
@@ -178,28 +192,37 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.def
 
 floorplan: $(FLOW_DIR)/floorplan.def
 place: $(FLOW_DIR)/place.def
-cts: $(FLOW_DIR)/cts.def
+cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clocks.rpt
 grt: $(FLOW_DIR)/grt.rpt
 route: $(FLOW_DIR)/route.def
-final: $(FLOW_DIR)/final.def
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final_clocks.rpt
 gds: $(FLOW_DIR)/$(TOP).gds
 
-# skew and insertion delay of both clocks, each mode and corner in a session of its own
+# skew and insertion delay of both clocks, and the worst slacks, each mode and corner in a session
+# of its own
 define clock_report
-	rm -f $(2)
+	rm -f $(2) $(2:clocks.rpt=slack.rpt)
 	printf '%-8s %-6s %-6s %6s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks \
 		min_ns mean_ns max_ns skew_ns flops_ns srams_ns pin_slew tree_slew > $(2)
+	printf '%-6s %-6s %8s %8s\n' mode corner setup hold > $(2:clocks.rpt=slack.rpt)
 	for mode in func shift; do \
 		for corner in ss ff; do \
 			if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(SS_RC_RULES); else libs="$(FF_LIBS)"; rules=$(FF_RC_RULES); fi; \
 			LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LIB_FILES="$$libs" MODE_SDC=constraints/$$mode.sdc MODE=$$mode \
 			CORNER=$$corner RC_RULES=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(2:.rpt=_$${corner}.spef) REPORT=$(2) \
+			SLACK_REPORT=$(2:clocks.rpt=slack.rpt) \
 			$(LAYOUT_RUN) scripts/clock_report.tcl > $(2:.rpt=_$${mode}_$${corner}.log) 2>&1 \
 				|| { tail -5 $(2:.rpt=_$${mode}_$${corner}.log); exit 1; }; \
 		done; \
 	done
-	cat $(2)
+	cat $(2) $(2:clocks.rpt=slack.rpt)
 endef
+
+$(FLOW_DIR)/cts_clocks.rpt: $(FLOW_DIR)/cts.def scripts/clock_report.tcl
+	$(call clock_report,4_cts,$@,)
+
+$(FLOW_DIR)/final_clocks.rpt: $(FLOW_DIR)/final.def scripts/clock_report.tcl
+	$(call clock_report,6_final,$@,$$rules)
 
 # instances of banned cells at every stage
 STAGE_COUNTS = $(SYNTH_DIR)/cell_count.rpt $(foreach stage,floorplan place cts route final,$(FLOW_DIR)/$(stage)_cells.rpt)
@@ -212,12 +235,6 @@ $(FLOW_DIR)/banned.rpt: $(FLOW_DIR)/final.def
 	done | tee $@
 
 banned: $(FLOW_DIR)/banned.rpt
-
-# figures of each stage, for the record of the run
-$(FLOW_DIR)/run_summary.txt: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/banned.rpt flow/run_summary.py
-	python3 flow/run_summary.py --logs $(FLOW_LOGS) --reports $(FLOW_REPORTS) --flow $(FLOW_DIR) --synth $(SYNTH_DIR) -o $@
-
-run-summary: $(FLOW_DIR)/run_summary.txt
 
 # hand-off views of the final database
 # Each corner's timing model is written in a session that holds only that corner, from the final
@@ -250,6 +267,13 @@ $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/final.def
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/$(TOP).sdc
 
 views: $(VIEW_FILES)
+
+# figures of each stage, for the record of the run
+$(FLOW_DIR)/run_summary.txt: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/banned.rpt $(VIEW_FILES) $(FLOW_DIR)/cts_clocks.rpt \
+		$(FLOW_DIR)/final_clocks.rpt flow/run_summary.py
+	python3 flow/run_summary.py --logs $(FLOW_LOGS) --reports $(FLOW_REPORTS) --flow $(FLOW_DIR) --synth $(SYNTH_DIR) -o $@
+
+run-summary: $(FLOW_DIR)/run_summary.txt
 
 # floorplan and scan targets, on the placed layout
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
@@ -319,6 +343,13 @@ ci-flow-test: $(FLOW_DIR)/place.def $(SRAM_LEFS)
 		echo "ci-flow-test: $$input fails, as it must: $$(grep -E "$$wanted" $$log | head -1)"; \
 	done
 
+# the proof must fail on a placed netlist with one gate changed
+eqcheck-test: $(FLOW_DIR)/place.def
+	@NETLIST_EDIT=$(abspath tests/cases/ci_flow/swap_gate.tcl) $(EQCHECK_RUN) $(FLOW_DIR)/eqcheck_test \
+		$(FLOW_RESULTS)/3_place.odb "$(LANES)" $(RTL_FILES) > $(BUILD)/eqcheck_test.log 2>&1; \
+	status=$$?; test $$status -eq 1 || { echo "eqcheck-test: exit $$status, 1 expected"; exit 1; }; \
+	echo "eqcheck-test: the changed netlist fails, as it must: $$(grep -m1 swapped $(FLOW_DIR)/eqcheck_test/netlist.log)"
+
 # pictures of the placed and the routed layout
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -331,9 +362,10 @@ $(FLOW_DIR)/route.png: $(FLOW_DIR)/route.def flow/picture.tcl
 picture: $(FLOW_DIR)/place.png
 route-picture: $(FLOW_DIR)/route.png
 
-.PHONY: all synth kit late-kit-list late-kit floorplan place cts grt route final gds banned run-summary views \
-	check-floorplan check-floorplan-test check-layout eqcheck ci-flow ci-flow-test picture route-picture FORCE
+.PHONY: all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
+	check-floorplan check-floorplan-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
 
 # testbench runs
 include tools/sim.mk
+include tools/checks.mk

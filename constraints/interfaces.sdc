@@ -6,6 +6,13 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set reg_clk_outside [at_mean_arrival reg_clk]
 
+# resets
+# Each reset starts from its own domain's clock, so that the timer counts its paths as constrained,
+# also those through the scan bypass of the synchronizers into the other domain. The set_max_delay
+# of the crossings sets their length.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$reg_clk_outside 0.0 [get_ports reg_rst_n]
+
 # sample port
 set sample_inputs [get_ports {sample_valid sample_first sample_i[*] sample_q[*]}]
 set_input_delay {*}$clk_outside -max $sample_delay $sample_inputs

@@ -40,9 +40,6 @@ proc sram_rows {} {
         }
     }
     set banks [expr {[dict size $roles] - 3}]
-    if {[info exists ::env(LANES)] && $banks != $::env(LANES) + 1} {
-        utl::error FLW 903 "$banks banks found for LANES $::env(LANES)"
-    }
     set north [list [dict get $roles ring]]
     for {set bank 0} {$bank < $banks - 2} {incr bank} {
         lappend north [dict get $roles bank$bank]
@@ -149,4 +146,31 @@ proc remove_dead_driver {inst} {
             }
         }
     }
+}
+
+proc clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# mean position of the loads of a net, in database units
+proc sink_centre {net} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    list [expr {round($x / $count)}] [expr {round($y / $count)}]
 }

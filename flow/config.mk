@@ -7,8 +7,12 @@ BUILD_ROOT ?= $(PROJECT_ROOT)/build
 KIT_DIR ?= $(BUILD_ROOT)/kit
 export FLOW_HOOKS = $(PROJECT_ROOT)/flow
 
-# repair chooses no cell that the late kit bans, which leaves the ECO fewer to replace
-export DONT_USE_CELLS = $(shell sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(FLOW_HOOKS)/late_kit_banned.txt)
+# Repair chooses no cell that the late kit bans, which leaves the ECO fewer to replace. Of the
+# buffers it may add only the plain ones and the shortest delay cell, which both kits keep.
+export LATE_KIT_BANNED = $(FLOW_HOOKS)/late_kit_banned.txt
+export DONT_USE_CELLS = $(shell sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(LATE_KIT_BANNED)) \
+	sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
+	sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__bufbuf_16
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(BUILD_ROOT)/synth/bodensee_acq.v
@@ -25,7 +29,6 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 # floorplan
-export LANES ?= 4
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 10
@@ -51,20 +54,31 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
 # placement
+# A site of padding on either side spreads the pins of the bank switch, where global routing
+# otherwise overflowed by a track on a few gcell edges.
 export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 
-# clock tree
-# Only drive 4 and up, which the late kit keeps. Timing is repaired in POST_CTS_TCL, once the
-# constraints have been read again with the port budgets counted from the built tree.
+# clock tree, built by flow/cts.tcl
+# Clock buffers of drive 4 and up only, which the late kit keeps. Repair uses none of them, so they
+# are barred everywhere but in the tree.
+# The skew that the tree may spend on data paths is bounded, so that all sinks stay balanced.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_HOOKS)/padding.tcl
-export POST_CTS_TCL = $(FLOW_HOOKS)/post_cts.tcl
+export CTS_MAX_SKEW = 0.15
+export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
-export LATE_KIT_BANNED = $(FLOW_HOOKS)/late_kit_banned.txt
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/padding.tcl
+# The antennas are repaired once after global routing, with a margin, rather than in the flow's own
+# repair without one.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/pre_detail_route.tcl
+
+# fill and final reports, with the kit's slow-corner extraction rules
+export USE_FILL = 1
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

@@ -3,10 +3,13 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without rows, supply straps and signal nets
+# cells and macros without rows and supply straps, and the signal nets of a routed layout
+set show_nets [expr {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)}]
 save_image -width 1600 \
     -display_option {{Rows/*} false} \
-    -display_option {{Nets/*} false} \
+    -display_option [list {Nets/*} [expr {$show_nets ? "true" : "false"}]] \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/*} false} \
     -display_option {{Misc/Instances/Names} true} \
     $::env(PICTURE_PNG)

@@ -1,0 +1,23 @@
+# The SRAM pins have a gate area in the run-time LEF, so the nets into them are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# overflow left after all repairs, which the make flow checks before detailed routing
+# The congestion markers of earlier routes stay in the database, so they are removed first and only
+# those of this last route are counted.
+set block [ord::get_db_block]
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+set edges 0
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    set edges [$category getMarkerCount]
+}
+set report [open $::env(REPORTS_DIR)/global_route_overflow.rpt w]
+puts $report "global route overflow: $edges gcell edges"
+close $report

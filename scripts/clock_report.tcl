@@ -1,0 +1,84 @@
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(LAYOUT_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+
+if {[info exists ::env(RC_RULES)] && $::env(RC_RULES) ne ""} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $::env(SPEF)
+    read_spef $::env(SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# worst slack of this mode and corner, with the derates
+set slacks [open $::env(SLACK_REPORT) a]
+puts $slacks [format "%-6s %-6s %8.3f %8.3f" $::env(MODE) $::env(CORNER) [worst_slack -max] [worst_slack -min]]
+close $slacks
+
+# the tree's own delays, without the derates of the constraints
+unset_timing_derate
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# every pin from the clock port down to the clock pins of the registers and SRAMs
+proc clock_network_pins {port} {
+    set pins {}
+    set nets [get_nets -of_objects [get_ports $port]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net] {
+                lappend pins $pin
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set port_name [get_property [get_property $pin liberty_port] name]
+                if {[regexp {__(clkbuf|buf)_\d+$} $master] || ([regexp {__s?dlclkp_} $master] && $port_name eq "CLK")} {
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend pins $output
+                        lappend next [get_nets -of_objects $output]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+set report [open $::env(REPORT) a]
+foreach clock {clk reg_clk} {
+    set flops {}
+    set srams {}
+    set sink_slews {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend sink_slews [get_property $pin slew_max]
+        if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend srams $arrival
+        } else {
+            lappend flops $arrival
+        }
+    }
+    set all [concat $flops $srams]
+    if {![llength $all]} {
+        utl::error FLW 980 "no clock pin of a register found on $clock"
+    }
+    set tree_slews [lmap pin [clock_network_pins $clock] { get_property $pin slew_max }]
+    set sram_mean [expr {[llength $srams] ? [format %.3f [mean $srams]] : "-"}]
+
+    puts $report [format "%-8s %-6s %-6s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8s %8.3f %8.3f" \
+        $clock $::env(MODE) $::env(CORNER) [llength $all] \
+        [tcl::mathfunc::min {*}$all] [mean $all] [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+        [mean $flops] $sram_mean [tcl::mathfunc::max {*}$sink_slews] [tcl::mathfunc::max {*}$tree_slews]]
+}
+close $report
