@@ -1,10 +1,15 @@
 include = "signoff/bodensee_acq.limits.toml"
 design = "design.json"
 
+# the layout under judgement; -D layout=DIR judges a copy
+[vars]
+layout = "build/flow"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/bodensee_acq.v"
-def = "build/flow/final.def"
-gds = "build/flow/bodensee_acq.gds"
+synth = "$netlist/bodensee_acq.v"
+def = "$layout/final.def"
+gds = "$layout/bodensee_acq.gds"
 
 # modes
 [[mode]]
@@ -59,3 +64,9 @@ scheme = "qualified"
 from = ["u_registers.rdata"]
 to = ["u_register_port.reg_rdata"]
 reason = "loaded before the response rises and held until the request falls, taken by the port only after the synchronized response rises"
+
+# the SRAM views put a 0.04 ns slew limit on address and mask pins, which no cell of the kit can
+# drive; these pins are held to the design-wide limit of the SDC instead
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "sky130_sram macros give addr0, addr1 and wmask0 a 0.04 ns max_transition that no sky130hd driver meets; the SDC's 1.5 ns limit applies"
