@@ -369,3 +369,15 @@ FORCE:
 # testbench runs
 include tools/sim.mk
 include tools/checks.mk
+
+# sign-off: the command on the routed layout, then the project's own checks
+signoff: gds views
+	@status=0; \
+	signoff run signoff/bodensee_acq.toml || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan xcheck || status=1; \
+	exit $$status
+
+ci:
+	bash scripts/ci.sh
+
+.PHONY: signoff ci

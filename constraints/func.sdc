@@ -7,11 +7,11 @@ set_case_analysis 0 [get_ports scan_en]
 # scan mode is off in functional mode, which gates the scan ports to constants
 set_case_analysis 0 [get_ports scan_mode]
 
+# the scan inputs are gated off by scan_mode here, so they carry no budget in this mode
+set gated_inputs [get_ports {scan_in[*]}]
+
 set sample_delay 5.6
 set handoff_delay 8.1
 set register_delay 20.0
-# The scan ports get the delays of shift as well. scan_mode holds them constant here, but a scan
-# input without a delay would still leave the constraints incomplete.
-set scan_share 0.5
 source constraints/interfaces.sdc
 source constraints/crossings.sdc

@@ -5,7 +5,8 @@ read_def $::env(PICTURE_DEF)
 
 # cells and macros without rows and supply straps, and the signal nets of a routed layout
 set show_nets [expr {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)}]
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
     -display_option {{Rows/*} false} \
     -display_option [list {Nets/*} [expr {$show_nets ? "true" : "false"}]] \
     -display_option {{Nets/Power} false} \

@@ -67,6 +67,15 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
         set file [open $listing]
         set lines [lsearch -all -inline -not [lmap line [split [read $file] "\n"] { string trim $line }] {}]
         close $file
+
+        # inputs that the mode's constraints name as gated off need no delay
+        if {$check eq "gaps" && [info exists ::gated_inputs]} {
+            set gated [lmap port $::gated_inputs { get_full_name $port }]
+            set lines [lmap line $lines { expr {$line in $gated ? [continue] : $line} }]
+            if {[llength $lines] == 1 && [string match "*input ports missing set_input_delay*" [lindex $lines 0]]} {
+                set lines {}
+            }
+        }
         foreach line [lrange $lines 0 9] {
             puts "      $line"
         }

@@ -21,11 +21,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # memories
+# the layout was made with run-time LEF copies that give each input pin a gate area, so that
+# the antenna check sees the SRAM inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # scan
 [[inserted]]
