@@ -104,27 +104,27 @@ Bits not listed read 0 and ignore writes.
 
 .. table:: Register map
 
-   ======  ===============  ======  ===========================================================
-   Number  Name             Access  Fields
-   ======  ===============  ======  ===========================================================
-   0x00    ``IDENT``        RO      [31:16] 0xAC01, [7:0] ``LANES``
-   0x01    ``CONTROL``      RW      [0] ``ENABLE``
-   0x02    ``STATUS``       mixed   [0] ``BUSY`` RO, [1] ``PENDING`` RO, [2] ``OVERRUN`` W1C,
-                                    [3] ``CONFIG_ERROR`` W1C, [5:4] ``PENDING_COUNT`` RO
-   0x03    ``DOPPLER``      RW, C   [7:0] ``BASE``, [15:8] ``STEP``
-   0x04    ``CODE_ADDR``    RW, C   [8:0] code memory word address
-   0x05    ``CODE_DATA``    RW, C   [31:0] code memory word, see below
-   0x06    ``DROPPED``      RO, WC  [15:0] dropped samples, saturating
-   0x07    ``SWEEPS``       RO, WC  [15:0] handoffs raised, wrapping
-   0x10    ``CAND0_INFO``   RO      [8:0] code phase, [23:16] Doppler bin, [29:24] exponent,
-                                    [31] valid
-   0x11    ``CAND0_EARLY``  RO      [23:0] early
-   0x12    ``CAND0_PROMPT`` RO      [23:0] prompt
-   0x13    ``CAND0_LATE``   RO      [23:0] late
-   0x14    ``CAND1_*``      RO      candidate 1, as candidate 0 (0x14 to 0x17)
-   0x18    ``CAND2_*``      RO      candidate 2 (0x18 to 0x1B)
-   0x1C    ``CAND3_*``      RO      candidate 3 (0x1C to 0x1F)
-   ======  ===============  ======  ===========================================================
+   ======  =================  ======  ===========================================================
+   Number  Name               Access  Fields
+   ======  =================  ======  ===========================================================
+   0x00    ``IDENT``          RO      [31:16] 0xAC01, [7:0] ``LANES``
+   0x01    ``CONTROL``        RW      [0] ``ENABLE``
+   0x02    ``STATUS``         mixed   [0] ``BUSY`` RO, [1] ``PENDING`` RO, [2] ``OVERRUN`` W1C,
+                                      [3] ``CONFIG_ERROR`` W1C, [5:4] ``PENDING_COUNT`` RO
+   0x03    ``DOPPLER``        RW, C   [7:0] ``BASE``, [15:8] ``STEP``
+   0x04    ``CODE_ADDR``      RW, C   [8:0] code memory word address
+   0x05    ``CODE_DATA``      RW, C   [31:0] code memory word, see below
+   0x06    ``DROPPED``        RO, WC  [15:0] dropped samples, saturating
+   0x07    ``SWEEPS``         RO, WC  [15:0] handoffs raised, wrapping
+   0x10    ``CAND0_INFO``     RO      [8:0] code phase, [23:16] Doppler bin, [29:24] exponent,
+                                      [31] valid
+   0x11    ``CAND0_EARLY``    RO      [23:0] early
+   0x12    ``CAND0_PROMPT``   RO      [23:0] prompt
+   0x13    ``CAND0_LATE``     RO      [23:0] late
+   0x14    ``CAND1_*``        RO      candidate 1, as candidate 0 (0x14 to 0x17)
+   0x18    ``CAND2_*``        RO      candidate 2 (0x18 to 0x1B)
+   0x1C    ``CAND3_*``        RO      candidate 3 (0x1C to 0x1F)
+   ======  =================  ======  ===========================================================
 
 Access C marks a configuration register.
 A write to it while ``CONTROL.ENABLE`` is set or ``STATUS.BUSY`` is high is acknowledged, has no effect, and sets ``STATUS.CONFIG_ERROR``.

@@ -190,9 +190,9 @@ For hypothesis ``(s, d)`` and every address ``a = 0 .. 255``, with ``c = code_s[
 - ``bank[a] = rnd(P, 8)`` per component.
 
 The result fits 16 bits.
-The last forward stage has the span 1 and uses only ``W[0]``, so a held component is at most 16,384, and a fill output component is at most ``rnd(2 * 16,384 * 128, 8) = 16,384``.
+The last forward stage has the span 1 and uses only ``W[0]``, and its inputs stay within the stage bound of 23,170, so a held component is at most 16,383 and a fill output component at most ``rnd(2 * 16,383 * 128, 8) = 16,383``.
 Fill reports the first-stage ``sh`` of the inverse transform from the largest component magnitude of the 256 words that it wrote.
-That shift is therefore 0 or 1, and 2 only for an output of exactly 16,384.
+That shift is therefore 0 or 1 in operation, and the rule's level for 2 is never reached.
 
 Inverse transform
 -----------------

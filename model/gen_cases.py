@@ -140,12 +140,14 @@ def fillmax():
 
 
 def short():
+    # the last burst peaks at lag 16, so that the early value is seen at a lag
+    # whose only set bit is bit 4
     chips = workload_code()
     image = model.code_image(model.code_spectra(chips))
     config = doppler_register(250, 3)
     rng = random.Random(3)
-    plan = [(10, 1), (150, 2), (260, 4), (390, 6), (505, 7)]
-    lengths = [100, 255, 256, 300, 511]
+    plan = [(10, 1), (150, 2), (260, 4), (390, 6), (505, 7), (144, 0)]
+    lengths = [100, 255, 256, 300, 511, 256]
     bursts = [signal_burst(rng, chips, phase, model.hypothesis_doppler(index, config), length)
               for (phase, index), length in zip(plan, lengths)]
     return image, config, bursts, plan
@@ -178,6 +180,8 @@ def expected_words(image, config, bursts, plan):
                 wanted = (phase, model.hypothesis_doppler(index, config))
                 if found != wanted:
                     raise RuntimeError(f"burst {burst_index} frame {number}: found {found}, placed {wanted}")
+                if best.code_phase % model.LAGS != 0 and best.early == 0:
+                    raise RuntimeError(f"burst {burst_index} frame {number}: early value 0 away from lag 0")
             words.extend(candidates.registers())
     return words
 
