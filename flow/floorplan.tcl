@@ -35,9 +35,11 @@ set row_width 0.0
 foreach row {north south} {
     set row_width [expr {max($row_width, [sram_row_width [dict get $rows $row]])}]
 }
+# the utilization is kept, so the rectangle then grows wider than the aspect ratio gives
 if {$row_width > $core_width} {
     utl::warn FLW 910 [format "SRAM rows need %.1f um, wider than the %.1f um that utilization gives" $row_width $core_width]
     set core_width $row_width
+    set core_height [expr {$core_area / $core_width}]
 }
 
 # two rows of SRAMs, each with its strip to the core edge and its halo, around the centre band
@@ -51,7 +53,7 @@ set site [place_site]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 set margin_x [expr {ceil($::env(FLOORPLAN_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(FLOORPLAN_MARGIN) / $row_height) * $row_height}]

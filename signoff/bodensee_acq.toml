@@ -1,15 +1,12 @@
-include = "signoff/bodensee_acq.limits.toml"
+include = ["signoff/bodensee_acq.limits.toml", "signoff/$variant.toml"]
+name = "bodensee_acq-$variant"
 design = "design.json"
 
-# the layout under judgement; -D layout=DIR judges a copy
+# base is the closed layout and eco its move to the late kit; -D layout=DIR judges a copy
 [vars]
+variant = "base"
 layout = "build/flow"
 netlist = "build/synth"
-
-[files]
-synth = "$netlist/bodensee_acq.v"
-def = "$layout/final.def"
-gds = "$layout/bodensee_acq.gds"
 
 # modes
 [[mode]]
