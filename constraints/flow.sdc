@@ -12,3 +12,8 @@ source constraints/crossings.sdc
 # scan_mode is held by case analysis in both sign-off modes and changes only while the clocks are
 # stopped, so the layout times no path from it. Paths through the gates that it selects are still timed.
 set_false_path -from [get_ports scan_mode]
+
+# scan_en is held by case analysis in both sign-off modes, and in shift both clocks run at 40 ns.
+# Its delay here is taken on clk, so its paths into the reg_clk chain would otherwise be held to the
+# 12.5 ns crossing bound that no shift transfer has.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
