@@ -186,8 +186,17 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
 	cp $(FLOW_RESULTS)/6_final.def $@
 	python3 flow/count_banned.py $@ -o $(FLOW_DIR)/final_cells.rpt
 
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.def
-	$(FLOW) do-gds
+# the platform's layer map streams metal fill to no layer of the kit, so a copy maps it
+FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+KIT_LYT = $(KIT_DIR)/sky130hd.lyt
+
+$(KIT_LYT): $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed "s#layer_map(#layer_map($(FILL_LAYERS)#" $< > $@
+	grep -q "met1.FILL : 36/28" $@
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.def $(KIT_LYT)
+	$(FLOW) KLAYOUT_TECH_FILE=$(abspath $(KIT_LYT)) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -369,6 +378,7 @@ FORCE:
 # testbench runs
 include tools/sim.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # sign-off: the command on the routed layout, then the project's own checks
 signoff: gds views
@@ -381,3 +391,8 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: signoff ci
+
+# the small picture of the routed layout that the README shows
+runs/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/readme_picture.log; exit 1; }
