@@ -397,11 +397,31 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp``) stop idle lanes, fill, detect and cap
 Floorplan
 =========
 
-The outline is a rectangle of about 1.4:1, wider than tall.
-It is sized at RTL freeze so that the synthesized cells with scan plus the macros fill 46% of the core.
-At four lanes the macros take 1.62 mm2 and the plan's cells about 0.55 mm2, which gives a core of about 2,570 x 1,835 um.
+The outline is a rectangle, wider than tall, sized at RTL freeze so that the synthesized cells with scan plus the macros fill 46% of the core.
+The aspect ratio is 1.4:1 unless the SRAM rows need more width.
 
-The macros stand in two rows along the north and south edges, with a 60 um strip between each row and the core edge.
+.. table:: Outline at RTL freeze (five lanes, flow run of commit f9158fe)
+
+   ===========================================  ==================
+   Item                                         Value
+   ===========================================  ==================
+   Synthesized cells                            278,329 um2
+   Scan flip-flops over plain ones              32,245 um2
+   Macros (8 x 256x32, 1 x 512x32)              1,810,239 um2
+   Core area at 46%                             4,610,463 um2
+   Width at 1.4:1                               2,539 um
+   North row (ring and banks 0 to 3)            2,680.42 um
+   Core                                         2,680.42 x 1,719.04 um
+   Die (10 um margin)                           2,700.66 x 1,740.80 um
+   Utilization                                  46.0%
+   Aspect ratio                                 1.56:1
+   ===========================================  ==================
+
+The north row holds five 479.78 um macros, four 60 um channels and two 20 um halos at the row ends, 2,680 um in all, wider than the 2,539 um that 46% at 1.4:1 gives.
+The core therefore takes the row's width and the height that keeps 46%, and the rectangle comes out at 1.56:1 rather than 1.4:1.
+The centre band between the two rows' halos is about 730 um tall.
+
+The macros stand in two rows along the north and south edges, with a strip of at least 60 um between each row and the core edge.
 A macro's bottom face carries port 0 and most of port 1's address.
 Only ``dout1``, ``clk1``, ``csb1`` and ``addr1[0]`` lie at its top.
 The north row holds ``u_ring`` at the west and then banks 0 to 2, unrotated (R0), so that the bottom face looks south into the centre band.
@@ -419,3 +439,9 @@ Each macro is taken at 5 mW, and the limit is a 3% drop on each rail.
 
 ``clk`` enters at the west.
 Its tree reaches every flop and all sixteen SRAM clock pins, balanced together, and uses clock buffers of drive 4 or more only.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit aa2d27e, the last RTL change, after the first whole pass through sign-off (coverage 99.8% of lines and 99.6% of branches, 28 of 30 and 18 of 20 mutants caught).
+A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/ or the review table.

@@ -23,3 +23,20 @@ The list is now set before it, and no layout stage adds a banned cell since.
 Run J placed at -0.134 ns of setup slack at ss in func, within the -0.625 ns allowed at placement, and ended at +0.705 ns after routing (+0.816 ns with extraction at ss, +0.126 ns hold at ff).
 Clock insertion at ss is 3.82 to 4.15 ns, and the skew after routing 0.33 ns at ss and 0.14 ns at ff.
 Run J's layout is the one that the first whole sign-off run judged (record ``signoff-first``).
+
+Resizing to 46%
+===============
+
+The first sign-off run judged a core of 2,680 x 1,814 um at 43.5% utilization.
+The core now keeps 46% once the SRAM rows set its width, so it shrank to 2,680 x 1,719 um (run K).
+Run K's setup repair then ended at -0.89 ns (TNS -70.3 ns), with every failing path running from ``scan_en`` into the 83 scan flip-flops of the ``reg_clk`` domain.
+The layout constraint times ``scan_en`` on ``clk``, so those paths were held to the 12.5 ns crossing bound through the ``scan_en`` buffer tree.
+``scan_en`` is constant in both sign-off modes, and both clocks run at 40 ns in shift, so the layout constraint no longer holds them to that bound.
+Run L then closed at +0.857 ns of setup and +0.121 ns of hold with 33,593 cells.
+
+::
+
+    final  0.857   0.000   0.121   -   -   399155   33593   2585
+    extracted ss: worst slack max 0.77, worst slack min 0.37, tns max 0.00
+      worst setup path at ss: g_lane[2].u_lane.u_butterfly.sine_low[0] -> g_lane[2].u_lane.u_butterfly.real_a[13], slack 0.77 ns
+    extracted ff: worst slack max 3.08, worst slack min 0.06, tns max 0.00

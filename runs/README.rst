@@ -1,0 +1,102 @@
+====
+Runs
+====
+
+Each row is a run that decided something.
+Setup is the worst slack at ss in func and hold the worst at ff, in ns, from the flow's own timing with extracted wires unless the row names a sign-off run.
+Overflow counts gcell edges of global route, and DRC the router's violations.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 10 12 9 9 8 9 7 12 22
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - lane sizing
+     - 39b9d84
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane-sizing.rst
+   * - A (4 lanes)
+     - bafb3fd
+     - global route
+     - +0.71
+     - 0
+     - +0.15
+     - 12
+     - 
+     - 
+     - congestion-4-lanes.rst
+   * - E (4 lanes)
+     - bafb3fd
+     - GDS
+     - +0.63
+     - 0
+     - +0.15
+     - 0
+     - 0
+     - 334,745
+     - congestion-4-lanes.rst
+   * - G (5 lanes)
+     - e04f192
+     - global route
+     - +0.56
+     - 0
+     - 
+     - 2
+     - 
+     - 
+     - five-lanes.rst
+   * - J (5 lanes)
+     - aa2d27e
+     - GDS
+     - +0.82
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 394,734
+     - five-lanes.rst
+   * - sign-off full1
+     - aa2d27e
+     - sign-off
+     - pass
+     - 
+     - pass
+     - 
+     - 
+     - 
+     - signoff-first.rst
+   * - K (46%)
+     - 6666658
+     - GDS
+     - -0.89
+     - -70.3
+     - +0.14
+     - 0
+     - 0
+     - 397,731
+     - five-lanes.rst
+   * - L (46%)
+     - f9158fe
+     - GDS
+     - +0.86
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 399,155
+     - five-lanes.rst
