@@ -18,8 +18,9 @@ KIT_DIR ?= $(BUILD)/kit
 VIEWS_DIR ?= $(BUILD)/views
 LATE_KIT_DIR ?= $(BUILD)/late_kit
 
-PDK_ROOT ?= /opt/pdk
-FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
