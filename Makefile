@@ -382,10 +382,16 @@ include tools/checks.mk
 include eco/eco.mk
 
 # sign-off: the command on the routed layout, then the project's own checks
-signoff: gds views
+# the two variants are judged side by side, each with its log beside its report
+signoff: gds views eco
 	@status=0; \
-	signoff run signoff/bodensee_acq.toml || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan xcheck || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/bodensee_acq.toml > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
+	signoff run signoff/bodensee_acq.toml -D variant=eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/base.log $(BUILD)/signoff/eco.log; \
 	exit $$status
 
 ci:

@@ -1,0 +1,18 @@
+name,figure,value
+bodensee_acq-base,bench_cycles,215626
+bodensee_acq-base,bench_lanes,5
+bodensee_acq-base,bench_sweep_cycles,17019
+bodensee_acq-base,cell_area_um2,358040
+bodensee_acq-base,core_area_um2,4.60775e+06
+bodensee_acq-base,die_area_um2,4.70131e+06
+bodensee_acq-base,excepted_endpoints,1882
+bodensee_acq-base,exceptions,10
+bodensee_acq-base,hold_slack_ns,0.107997
+bodensee_acq-base,max_delays_ns,12.5
+bodensee_acq-base,period_ns,12.5
+bodensee_acq-base,power_mw,122.152
+bodensee_acq-base,setup_slack_ns,1.01791
+bodensee_acq-base,sweep_cycles_at_4_lanes,21273.8
+bodensee_acq-base,synth_cells,27174
+bodensee_acq-base,timed_endpoints,26047
+bodensee_acq-base,wire_length_um,2.23295e+06
