@@ -100,3 +100,23 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 399,155
      - five-lanes.rst
+   * - sign-off base
+     - 9a17e59
+     - sign-off
+     - +1.018
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 358,040
+     - signoff-first.rst (SIGNOFF PASS)
+   * - ECO
+     - 28fde30
+     - sign-off
+     - +0.652
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 373,229
+     - eco.rst

@@ -24,3 +24,32 @@ The GDS is now streamed with a copy of the map that puts the fill of met1 to met
 
 The same run measured 0.36% of static drop on VDD (6.6 mV), against the 3% limit, with the SRAMs at 5 mW each, and passed gatesim on the synthesized and the routed netlist, crossings, equivalence, the RTL comparison (892 of 16,094 points on random cycles) and the clock checks.
 The core was then resized to 46% (record ``five-lanes``), so the next run judged a new layout.
+
+Second and third runs
+=====================
+
+The layout of run L (core at 46%, commit f9158fe), streamed again with the fill layers of commit 9a17e59, then passed every check of the command.
+Its only miss was ``record``, for want of a row in runs/signoff.csv, which a run with ``--record`` wrote, after which ``make signoff`` gave:
+
+::
+
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed, 2162 s
+    PASS  lvs          11 of 11 items passed, 1376 s
+    SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Sign-off figures of the closed layout
+
+   ==========================  ===========
+   Figure                      Value
+   ==========================  ===========
+   setup slack, func, ss       +1.018 ns
+   setup slack, shift, ss      +1.378 ns
+   hold slack, ff              +0.108 ns
+   clock skew, ss              0.379 ns
+   clock-pin slew, typical     102 ps
+   port skew                   0.275 ns
+   IR drop, VDD                0.37%
+   power, workload             122.2 mW
+   placed cells                33,593
+   ==========================  ===========
