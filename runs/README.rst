@@ -120,3 +120,13 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 373,229
      - eco.rst
+   * - clean make signoff
+     - 9f858f4
+     - sign-off, both variants
+     - +1.018
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 358,040
+     - clean-signoff.rst
