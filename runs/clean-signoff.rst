@@ -28,3 +28,16 @@ Every other check of the ECO passed, and the ECO's row of runs/signoff.csv came 
    floorplan and scan      119 checks, 0 misses
    X check                 4,400 checks, no unknown control output
    ======================  ==================================================
+
+Second clean run
+================
+
+A fresh clone of e7733dd, which holds the ECO's row, gave SIGNOFF PASS for the closed layout again and failed the ECO on ``record`` only:
+
+::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): changed_cells_pct, moved_cells
+
+The ``--record`` run of the ECO had been limited to the checks that give the main figures and left out ``frozen``, which gives the two goal figures.
+That row stands in signoff/pending until a ``--record`` run with ``frozen`` and ``goals`` writes them.
