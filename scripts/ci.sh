@@ -25,7 +25,7 @@ step model python3 -m pytest -q model
 step cases python3 model/gen_cases.py --check
 
 # RTL, testbench and mutants
-step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,mutants --out build/signoff_function
+step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # flow through placement, its checks and the proof against the RTL
 step flow make ci-flow
