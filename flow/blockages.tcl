@@ -10,7 +10,9 @@ foreach blockage [$block getBlockages] {
 }
 
 # soft blockages keep the placer out of the channels, where it would crowd their mouths
-dict for {row insts} [sram_rows] {
+set arrangement [sram_arrangement [core_width]]
+foreach row {north south} {
+    set insts [dict get $arrangement $row]
     foreach west [lrange $insts 0 end-1] east [lrange $insts 1 end] {
         set west_box [$west getBBox]
         set east_box [$east getBBox]

@@ -19,10 +19,8 @@ proc sram_role {inst} {
     return ""
 }
 
-# {north {insts west to east} south {insts west to east}}
-# The south row holds the held and code memories and the last two banks, the north row the ring and
-# the other banks, so that neither row outgrows the other as lanes are added.
-proc sram_rows {} {
+# SRAMs by role: ring, held, code, bank0 ... bankN
+proc sram_roles {} {
     set roles {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -39,8 +37,18 @@ proc sram_rows {} {
             utl::error FLW 902 "no $role memory found"
         }
     }
+    return $roles
+}
+
+# {north {insts west to east} south {insts west to east} band {insts}}
+# The south row holds the held and code memories and the last two banks, the north row the other
+# banks. The ring heads the north row while that row fits the core width. Otherwise it stands at the
+# west end of the centre band, beside the sample pins and capture, whose writes it takes, and near
+# lane 0, its only reader.
+proc sram_arrangement {core_width} {
+    set roles [sram_roles]
     set banks [expr {[dict size $roles] - 3}]
-    set north [list [dict get $roles ring]]
+    set north {}
     for {set bank 0} {$bank < $banks - 2} {incr bank} {
         lappend north [dict get $roles bank$bank]
     }
@@ -48,7 +56,15 @@ proc sram_rows {} {
     for {set bank [expr {$banks - 2}]} {$bank < $banks} {incr bank} {
         lappend south [dict get $roles bank$bank]
     }
-    return [dict create north $north south $south]
+    set ring [dict get $roles ring]
+    if {[sram_row_width [linsert $north 0 $ring]] <= $core_width} {
+        return [dict create north [linsert $north 0 $ring] south $south band {}]
+    }
+    return [dict create north $north south $south band [list $ring]]
+}
+
+proc core_width {} {
+    microns [[[ord::get_db_block] getCoreArea] dx]
 }
 
 proc microns {dbu_value} {
@@ -59,7 +75,12 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# the rows' site once they exist, since not every stage sets PLACE_SITE
 proc place_site {} {
+    set rows [[ord::get_db_block] getRows]
+    if {[llength $rows]} {
+        return [[lindex $rows 0] getSite]
+    }
     foreach lib [[ord::get_db] getLibs] {
         set site [$lib findSite $::env(PLACE_SITE)]
         if {$site ne "NULL"} {

@@ -29,23 +29,35 @@ set core_area [expr {($cell_area + $scan_area + $sram_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set core_width [expr {$aspect * $core_height}]
 
-# the longest row of SRAMs sets the least width
-set rows [sram_rows]
-set row_width 0.0
+# The outline follows from utilization and aspect ratio alone, so the macros must fit it.
+set arrangement [sram_arrangement $core_width]
 foreach row {north south} {
-    set row_width [expr {max($row_width, [sram_row_width [dict get $rows $row]])}]
-}
-# the utilization is kept, so the rectangle then grows wider than the aspect ratio gives
-if {$row_width > $core_width} {
-    utl::warn FLW 910 [format "SRAM rows need %.1f um, wider than the %.1f um that utilization gives" $row_width $core_width]
-    set core_width $row_width
-    set core_height [expr {$core_area / $core_width}]
+    set row_width [sram_row_width [dict get $arrangement $row]]
+    if {$row_width > $core_width} {
+        utl::error FLW 910 [format "%s SRAM row needs %.1f um, wider than the %.1f um core that %.0f%% at %.2f:1 gives" \
+            $row $row_width $core_width [expr {100 * $utilization}] $aspect]
+    }
 }
 
-# two rows of SRAMs, each with its strip to the core edge and its halo, around the centre band
-set least_height [expr {2 * ($::env(MACRO_STRIP) + $sram_height + $::env(MACRO_HALO))}]
-if {$core_height < $least_height} {
-    utl::error FLW 911 [format "core height %.1f um leaves no centre band, %.1f um needed" $core_height $least_height]
+# two rows of SRAMs, each with its strip to the core edge and its halo, around the centre band,
+# which holds a ring there with a halo and a channel above and below it
+set halo $::env(MACRO_HALO)
+set row_heights 0.0
+foreach row {north south} {
+    set height 0.0
+    foreach inst [dict get $arrangement $row] {
+        set height [expr {max($height, [microns [[$inst getMaster] getHeight]])}]
+    }
+    set row_heights [expr {$row_heights + $height}]
+}
+set band_height [expr {$core_height - 2 * ($::env(MACRO_STRIP) + $halo) - $row_heights}]
+set band_least 0.0
+foreach inst [dict get $arrangement band] {
+    set band_least [expr {[microns [[$inst getMaster] getHeight]] + 2 * ($halo + $::env(MACRO_CHANNEL))}]
+}
+if {$band_height < max($band_least, 2 * $::env(MACRO_CHANNEL))} {
+    utl::error FLW 911 [format "core height %.1f um leaves a centre band of %.1f um, %.1f um needed" \
+        $core_height $band_height $band_least]
 }
 
 # snap to the site and row grid
@@ -63,7 +75,7 @@ set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $m
 set summary [format "cells %.0f um2, scan %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%, lanes %d" \
     $cell_area $scan_area $sram_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $scan_area + $sram_area) / ($core_width * $core_height)}] \
-    [expr {[llength [concat {*}[dict values $rows]]] - 4}]]
+    [expr {[llength [concat {*}[dict values $arrangement]]] - 4}]]
 utl::info FLW 912 "floorplan: $summary"
 set report [open $::env(REPORTS_DIR)/floorplan_size.rpt w]
 puts $report $summary

@@ -15,9 +15,9 @@ set offset $::env(SRAM_TOP_OFFSET)
 # The bottom face carries port 0 and most of the read address, so it looks into the centre band,
 # with R0 in the north row and MX in the south row. Each top edge is set 0.8 um above a multiple of
 # 6.9 um, an alignment at which the pins of these SRAMs route without overflow.
-set rows [sram_rows]
+set arrangement [sram_arrangement [core_width]]
 foreach row {north south} {
-    set insts [dict get $rows $row]
+    set insts [dict get $arrangement $row]
     set widths 0.0
     foreach inst $insts {
         set widths [expr {$widths + [microns [[$inst getMaster] getWidth]]}]
@@ -48,4 +48,29 @@ foreach row {north south} {
         odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
         set x [expr {$x + $width + $channel}]
     }
+}
+
+# ring in the centre band
+# It stands at the band's west end, unrotated, so that port 0's address and selects (west face) and
+# write data (bottom face) look towards the sample pins and capture, and port 1 (east and top faces)
+# towards lane 0. Its top edge keeps the rows' alignment, and it is centred between their halos.
+foreach inst [dict get $arrangement band] {
+    set band_bottom 0.0
+    foreach south [dict get $arrangement south] {
+        set band_bottom [expr {max($band_bottom, [microns [[$south getBBox] yMax]] + $halo)}]
+    }
+    set band_top 1e9
+    foreach north [dict get $arrangement north] {
+        set band_top [expr {min($band_top, [microns [[$north getBBox] yMin]] - $halo)}]
+    }
+    set height [microns [[$inst getMaster] getHeight]]
+    set top [expr {($band_bottom + $band_top + $height) / 2.0}]
+    set top [expr {floor(($top - $offset) / $pitch) * $pitch + $offset}]
+    set x [expr {$core_left + [on_sites $::env(RING_WEST_GAP)]}]
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu [expr {$top - $height}]]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+    utl::info FLW 932 [format "ring in the band at x %.1f um, %.1f um below and %.1f um above it" \
+        $x [expr {$top - $height - $halo - $band_bottom}] [expr {$band_top - $top - $halo}]]
 }
