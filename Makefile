@@ -113,7 +113,7 @@ FLOW_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(TOP)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) BUILD_ROOT=$(abspath $(BUILD)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) KIT_DIR=$(abspath $(KIT_DIR)) $(FLOW_TOOL_VARS)
-STAGE_INPUTS = flow/config.mk flow/common.tcl flow/padding.tcl flow/late_kit_banned.txt $(wildcard constraints/*.sdc) $(KIT_VIEWS)
+STAGE_INPUTS = tools/tools.mk flow/config.mk flow/common.tcl flow/padding.tcl flow/late_kit_banned.txt $(wildcard constraints/*.sdc) $(KIT_VIEWS)
 
 # DEF of a stage's database and its count of instances that the late kit bans
 define stage_def
@@ -167,7 +167,7 @@ $(FLOW_DIR)/grt.rpt: $(FLOW_DIR)/grt.sha256
 	grep -q '^global route overflow: 0 ' $(FLOW_REPORTS)/global_route_overflow.rpt
 	cp $(FLOW_REPORTS)/global_route_overflow.rpt $@
 
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/pre_detail_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/pre_detail_route.tcl flow/post_detail_route.tcl
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/grt.rpt FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))

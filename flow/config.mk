@@ -35,6 +35,7 @@ export FLOORPLAN_MARGIN = 10
 export MACRO_HALO = 20
 export MACRO_CHANNEL = 60
 export MACRO_STRIP = 60
+export RING_WEST_GAP = 60
 export SRAM_TOP_PITCH = 6.9
 export SRAM_TOP_OFFSET = 0.8
 export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/floorplan.tcl
@@ -72,12 +73,14 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
-# The antennas are repaired once after global routing, with a margin, rather than in the flow's own
-# repair without one.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/post_global_route.tcl
+# The repairs after global and detailed routing are the hooks' own, with the kit's diode cell.
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/post_detail_route.tcl
 
 # fill and final reports, with the kit's slow-corner extraction rules
 export USE_FILL = 1

@@ -1,5 +1,7 @@
 # The SRAM pins have a gate area in the run-time LEF, so the nets into them are repaired too.
-repair_antennas -iterations 5 -ratio_margin 30
+# Only the kit's diode cell is used. Left free, repair also hangs gates with an open output on a
+# net for their gate area, and such a cell serves no function.
+repair_antennas $::env(ANTENNA_DIODE) -diode_only -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
