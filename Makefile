@@ -2,7 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: gds picture route-picture views run-summary
+all: gds picture route-picture views run-summary transport
 
 TOP = bodensee_acq
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -212,7 +212,7 @@ gds: $(FLOW_DIR)/$(TOP).gds
 # of its own
 define clock_report
 	rm -f $(2) $(2:clocks.rpt=slack.rpt)
-	printf '%-8s %-6s %-6s %6s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks \
+	printf '%-8s %-6s %-6s %6s %5s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks srams \
 		min_ns mean_ns max_ns skew_ns flops_ns srams_ns pin_slew tree_slew > $(2)
 	printf '%-6s %-6s %8s %8s\n' mode corner setup hold > $(2:clocks.rpt=slack.rpt)
 	for mode in func shift; do \
@@ -233,6 +233,23 @@ $(FLOW_DIR)/cts_clocks.rpt: $(FLOW_DIR)/cts.def scripts/clock_report.tcl
 
 $(FLOW_DIR)/final_clocks.rpt: $(FLOW_DIR)/final.def scripts/clock_report.tcl
 	$(call clock_report,6_final,$@,$$rules)
+
+# worst slack at ss in func of each SRAM's transport: from its read registers to their clients, and
+# from the clients to its write and address registers, with the distance between the path's ends
+define transport_report
+	LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LIB_FILES="$(SS_LIBS)" MODE_SDC=constraints/func.sdc TREE_BUILT=$(2) \
+		RC_RULES=$(3) SPEF=$(4:.rpt=.spef) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(4) \
+		$(LAYOUT_RUN) scripts/transport_report.tcl > $(4:.rpt=.log) 2>&1 || { tail -5 $(4:.rpt=.log); exit 1; }
+	cat $(4)
+endef
+
+$(FLOW_DIR)/transport_place.rpt: $(FLOW_DIR)/place.def scripts/transport_report.tcl
+	$(call transport_report,3_place,0,,$@)
+
+$(FLOW_DIR)/transport_final.rpt: $(FLOW_DIR)/final.def scripts/transport_report.tcl
+	$(call transport_report,6_final,1,$(SS_RC_RULES),$@)
+
+transport: $(FLOW_DIR)/transport_place.rpt $(FLOW_DIR)/transport_final.rpt
 
 # instances of banned cells at every stage
 STAGE_COUNTS = $(SYNTH_DIR)/cell_count.rpt $(foreach stage,floorplan place cts route final,$(FLOW_DIR)/$(stage)_cells.rpt)
@@ -295,8 +312,12 @@ check-floorplan: $(FLOW_DIR)/place.def
 
 # the check must fail on a floorplan that misses its targets, and say why
 FLOORPLAN_MISSES = 'MISS  flow setting: MAX_ROUTING_LAYER met5' 'MISS  north row: .* orientation MX \(target R0\)' \
-	'MISS  south row: channel 50.2 um' 'MISS  pins: .*clk \(east, not west\)' 'MISS  scan: 1 flip-flops without scan' \
-	'MISS  scan chain 0: 0 flip-flops' '^floorplan check: .* misses$$'
+	'MISS  south row: channel 50.2 um' 'MISS  ring: u_ring.u_macro orientation MX \(target R0\)' \
+	'MISS  ring: u_ring.u_macro and its halo in the centre band' 'MISS  ring: u_ring.u_macro is 389.9 um from the west core edge' \
+	'MISS  ring: -10.7 um clear between .* south row' 'MISS  halos: 1 standard cells' 'MISS  outline: .* aspect 1.557' \
+	'MISS  pins: .*clk \(east, not west\)' 'MISS  pins: west and east ports inside the centre band.*handoff_valid' \
+	'MISS  pins: sample ports below .*sample_i\[0\] \(y 1049.7, not below the ring\)' 'MISS  pins: register port .*reg_ack' \
+	'MISS  scan: 1 flip-flops without scan' 'MISS  scan chain 0: 0 flip-flops' '^floorplan check: .* misses$$'
 
 check-floorplan-test: $(SRAM_LEFS)
 	@mkdir -p $(BUILD)
@@ -307,6 +328,20 @@ check-floorplan-test: $(SRAM_LEFS)
 		grep -qE "$$miss" $(BUILD)/check_floorplan_test.log || { echo "check-floorplan-test: no line $$miss"; exit 1; }; \
 	done; \
 	echo "check-floorplan-test: the bad floorplan fails, as it must: $$(grep -c '^MISS' $(BUILD)/check_floorplan_test.log) misses"
+
+# The floorplan hook must stop on SRAM rows wider than the core. Six lanes put five banks in the
+# north row, which the core at the flow's utilization and aspect ratio can't hold.
+FIT_SETTINGS = $(shell sed -n 's/^export \(FLOORPLAN_[A-Z]*\|MACRO_[A-Z]*\) = \([0-9.]*\)$$/\1=\2/p' flow/config.mk) \
+	$(shell sed -n 's/^export \(PLACE_SITE\) = \(.*\)$$/\1=\2/p' $(PLATFORM_DIR)/config.mk)
+
+floorplan-fit-test: $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/floorplan_fit_test
+	@env $(FIT_SETTINGS) FLOW_HOOKS=$(abspath flow) REPORTS_DIR=$(BUILD)/floorplan_fit_test LEF_FILES="$(CHECK_LEFS)" NETLIST=tests/cases/floorplan/six_lanes.v \
+		$(LAYOUT_RUN) scripts/floorplan_fit.tcl > $(BUILD)/floorplan_fit_test.log 2>&1; \
+	status=$$?; test $$status -ne 0 || { echo "floorplan-fit-test: exit 0, a failure expected"; exit 1; }; \
+	grep -q 'FLW-0910.* north SRAM row' $(BUILD)/floorplan_fit_test.log \
+		|| { echo "floorplan-fit-test: exit $$status without FLW-0910 for the north row"; tail -5 $(BUILD)/floorplan_fit_test.log; exit 1; }; \
+	echo "floorplan-fit-test: six lanes are refused, as they must: $$(grep -o 'north SRAM row.*' $(BUILD)/floorplan_fit_test.log | head -1)"
 
 # CI: the flow through placement, its checks, and the placed netlist proved against the RTL
 CI_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
@@ -372,8 +407,8 @@ $(FLOW_DIR)/route.png: $(FLOW_DIR)/route.def flow/picture.tcl
 picture: $(FLOW_DIR)/place.png
 route-picture: $(FLOW_DIR)/route.png
 
-.PHONY: all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
-	check-floorplan check-floorplan-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
+.PHONY: transport all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
+	check-floorplan check-floorplan-test floorplan-fit-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
 
 # testbench runs

@@ -88,6 +88,58 @@ Closure's repair may use only cells that both kits keep (review finding R9).
 Every layout stage must therefore have no more banned instances than synthesis and no more than the stage before it.
 A missing stage or an unparsed line fails.
 
+Floorplan and scan
+==================
+
+``make check-floorplan`` holds the placed layout (``place.def`` of the flow) and the flow's settings to the floorplan and scan targets of the specification.
+It runs in CI after placement, and its target is kept in the Makefile.
+It prints one ``ok`` or ``MISS`` line per item and exits with 1 on a miss and with 2 when it cannot run.
+
+The SRAMs are found by master and instance name, and the check derives the arrangement from their roles and the lane count as the macro placement does.
+The north row holds banks 0 to ``LANES - 2``, and the south row holds ``u_held``, ``u_code`` and the last two banks.
+The ring heads the north row while that row with it fits the core width at the least channel, with a halo at either end.
+Otherwise it stands at the west end of the centre band, which is the case at 5 lanes (2,680.4 um of row against a 2,541.0 um core).
+The band lies between the halos of the two rows.
+
+.. table:: Floorplan check
+
+   ===============  ====================================================================================
+   Item             Rule
+   ===============  ====================================================================================
+   settings         ``FLOORPLAN_UTILIZATION`` 46, ``FLOORPLAN_ASPECT`` 1.4, ``MACRO_HALO`` at least 20 um,
+                    ``MACRO_CHANNEL`` and ``MACRO_STRIP`` at least 60 um, routing, clock routing and pin
+                    layers met4 or below
+   SRAMs            every macro is a known SRAM, with ring, held, code and 4 to 6 banks
+   row macros       north R0 and south MX, inside the core, 60 to 66.9 um from the core edge, top edge
+                    0.8 um above a multiple of 6.9 um, halo of at least 20 um on every side
+   channels         at least 60 um and within one site of the even share that the core width leaves,
+                    with a soft blockage across each
+   ring in band     R0, top edge and halo as in the rows, halo inside the band, ``RING_WEST_GAP`` up to
+                    ``RING_WEST_GAP + MACRO_CHANNEL`` from the west core edge, and at least
+                    ``MACRO_CHANNEL`` clear between its halo and those of either row
+   keep-out         no placed standard cell within 20 um of an SRAM
+   outline          core wider than tall, aspect ratio within 5% of 1.4
+   utilization      45.5% to 52%
+   pin edges        ``clk``, ``rst_n`` and ``sample_*`` west, ``handoff_*`` east, ``reg_*`` and ``scan_*``
+                    south, every west and east pin inside the band
+   pins at ring     with the ring in the band, ``sample_*`` below its halo and ``clk`` and ``rst_n`` above
+   south channels   ``reg_*`` between ``u_code`` and the next bank, ``scan_*`` between ``u_held`` and
+                    ``u_code``
+   pin layers       supply ports on met5 at both the west and the east edge, signal pins met4 or below
+   wires            no signal wire above met4
+   scan             every flip-flop a scan flip-flop, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``
+                    with both ports gated by ``scan_mode``, chains 0 to 6 on ``clk`` and chain 7 on
+                    ``reg_clk``, no chain ending on a synchronizer stage, every scan flip-flop on a
+                    chain, ``scan_en`` through a buffer tree with at most 64 loads on the port net
+   ===============  ====================================================================================
+
+The utilization counts the placed standard cells without taps, fill and decap, plus the SRAMs, over the core.
+Placement adds port buffers and repair to the floorplan's 46%, so the figure may rise to about 52%.
+The floorplan's own figure is held to 46% by ``utilization-check``.
+
+The floorplan hook also refuses an arrangement that does not fit.
+It stops with FLW-0910 when an SRAM row is wider than the core that the utilization and aspect ratio give, and with FLW-0911 when the centre band is not tall enough for the ring and its channels.
+
 Bad inputs
 ==========
 
@@ -107,4 +159,12 @@ Each test target passes only when its check fails on the bad input, and each was
                                 ``on_target.def`` (46.00%), which must pass                        second passes
    ``banned-check-test``        ``tests/cases/banned/hold_repair.rpt``, in which the clock tree    fails
                                 stage adds 1,704 banned delay cells
+   ``check-floorplan-test``     ``tests/cases/floorplan/bad_place.def`` with ``bad_config.mk``,    51 misses, fails
+                                a 5-lane floorplan at 1.56:1 with bank 0 and the ring mirrored,
+                                the ring too far east and into the south row's halo, a 50.2 um
+                                channel, pins on wrong edges or sides of the ring, a plain
+                                flip-flop and no chains
+   ``floorplan-fit-test``       ``tests/cases/floorplan/six_lanes.v``, the SRAMs of 6 lanes and    FLW-0910, the north row
+                                a few cells, through the flow's floorplan hook at the flow's       needs 2,680.4 um of a
+                                settings                                                           2,467.8 um core
    ===========================  =================================================================  ==========================

@@ -9,6 +9,11 @@ set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set chain_count 8
 
+# tolerances on the placed layout
+set aspect_tolerance 0.05
+set least_utilization 45.5
+set most_utilization 52.0
+
 set checks 0
 set misses 0
 
@@ -244,16 +249,13 @@ proc check_outline {} {
         }
     }
     set utilization [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]
-    set ::core_width $width
 
-    result [expr {$width > $height && abs($aspect - $::target_aspect) <= 0.1 || $::rows_bind}] \
-        [format "outline: core %.1f x %.1f um, aspect %.2f (target %.1f%s)" $width $height $aspect $::target_aspect \
-            [expr {$::rows_bind ? ", width set by the SRAM rows" : ""}]]
-    set lowest [expr {$::target_utilization - 4.0}]
-    set highest [expr {$::target_utilization + 6.0}]
-    result [expr {$utilization >= $lowest && $utilization <= $highest}] \
-        [format "utilization: cells without taps and SRAMs %.1f%% of the core (%.0f to %.0f%%: target %.0f%%, less where the rows set the width, more for port buffers and repair)" \
-            $utilization $lowest $highest $::target_utilization]
+    result [expr {$width > $height && abs($aspect - $::target_aspect) <= $::aspect_tolerance * $::target_aspect}] \
+        [format "outline: core %.1f x %.1f um, aspect %.3f (target %.1f within %.0f%%, wider than tall)" \
+            $width $height $aspect $::target_aspect [expr {100 * $::aspect_tolerance}]]
+    result [expr {$utilization >= $::least_utilization && $utilization <= $::most_utilization}] \
+        [format "utilization: placed cells without taps and fill, and SRAMs, %.1f%% of the core (%.1f to %.0f%%: target %.0f%%, more after placement adds port buffers and repair)" \
+            $utilization $::least_utilization $::most_utilization $::target_utilization]
 }
 
 proc sram_role {inst} {
@@ -276,9 +278,75 @@ proc sram_role {inst} {
     return ""
 }
 
+proc dbu_of {microns} {
+    expr {round($microns * $::dbu)}
+}
+
+proc site_width {} {
+    set rows [[ord::get_db_block] getRows]
+    if {![llength $rows]} {
+        error "the DEF has no rows"
+    }
+    um [[[lindex $rows 0] getSite] getWidth]
+}
+
+proc on_sites {microns} {
+    expr {ceil($microns / [site_width] - 1e-6) * [site_width]}
+}
+
+proc macro_widths {insts} {
+    set width 0.0
+    foreach inst $insts {
+        set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+    }
+    return $width
+}
+
+# core width that a row needs at the least channel, with a halo at either end
+proc row_width {insts} {
+    expr {[macro_widths $insts] + ([llength $insts] - 1) * [on_sites [setting MACRO_CHANNEL]] \
+        + 2 * [on_sites [setting MACRO_HALO]]}
+}
+
+# channel that the core width leaves in a row, rounded down to whole sites
+proc row_channel {insts} {
+    set core [[ord::get_db_block] getCoreArea]
+    set spare [expr {[um [$core dx]] - 2 * [on_sites [setting MACRO_HALO]] - [macro_widths $insts]}]
+    expr {floor($spare / ([llength $insts] - 1) / [site_width] + 1e-6) * [site_width]}
+}
+
+# orientation, core, top edge and halo of one SRAM
+proc check_macro {label inst wanted} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    result [expr {$orient eq $wanted}] "$label: $name orientation $orient (target $wanted)"
+    result [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
+        "$label: $name inside the core"
+
+    set top [um [$box yMax]]
+    set above [expr {$top - floor($top / $::sram_top_pitch) * $::sram_top_pitch}]
+    result [expr {abs($above - $::sram_top_offset) < 0.05}] \
+        [format "%s: %s top edge %.2f um, %.2f um above a multiple of %.1f (target %.1f)" \
+            $label $name $top $above $::sram_top_pitch $::sram_top_offset]
+
+    set halo [$inst getHalo]
+    set halo_ok [expr {$halo ne "NULL"}]
+    if {$halo_ok} {
+        foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+            if {[um $side] < $::least_halo - 0.01} {
+                set halo_ok 0
+            }
+        }
+    }
+    result $halo_ok "$label: $name has a halo of at least $::least_halo um"
+}
+
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
+    set core_width [um [$core dx]]
     set roles {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -291,12 +359,36 @@ proc check_macros {} {
     }
     set banks [llength [lsearch -all -glob [dict keys $roles] bank*]]
     result [expr {[dict exists $roles ring] && [dict exists $roles held] && [dict exists $roles code] && $banks >= 4 && $banks <= 6}] \
-        "SRAMs: ring, held, code and $banks banks (4 to 6)"
-    set north {ring}
+        "SRAMs: ring, held, code and $banks banks ([expr {$banks - 1}] lanes, 4 to 6 banks)"
+
+    # rows by role and lane count, as the macro placement builds them
+    set north {}
     for {set bank 0} {$bank < $banks - 2} {incr bank} {
         lappend north bank$bank
     }
     set south [list held code bank[expr {$banks - 2}] bank[expr {$banks - 1}]]
+    foreach row {north south} {
+        set insts {}
+        foreach role [set $row] {
+            if {[dict exists $roles $role]} {
+                lappend insts [dict get $roles $role]
+            }
+        }
+        set $row $insts
+    }
+
+    # The ring heads the north row while the row with it fits the core width, and stands at the
+    # west end of the centre band otherwise.
+    set ::band_ring ""
+    set ring_row_width 0.0
+    if {[dict exists $roles ring]} {
+        set ring_row_width [row_width [linsert $north 0 [dict get $roles ring]]]
+        if {$ring_row_width <= $core_width} {
+            set north [linsert $north 0 [dict get $roles ring]]
+        } else {
+            set ::band_ring [dict get $roles ring]
+        }
+    }
 
     set soft {}
     foreach blockage [$block getBlockages] {
@@ -305,46 +397,27 @@ proc check_macros {} {
         }
     }
 
-    set ::rows_bind 0
+    # rows
     foreach row {north south} wanted {R0 MX} {
-        set insts {}
-        foreach role [set $row] {
-            if {[dict exists $roles $role]} {
-                lappend insts [dict get $roles $role]
-            }
-        }
+        set insts [set $row]
+        set channel [expr {[llength $insts] > 1 ? [row_channel $insts] : 0.0}]
         set previous ""
         foreach inst $insts {
             set box [$inst getBBox]
             set name [$inst getName]
-            set orient [$inst getOrient]
-            result [expr {$orient eq $wanted}] "$row row: $name orientation $orient (target $wanted)"
-            result [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
-                "$row row: $name inside the core"
+            check_macro "$row row" $inst $wanted
+
             set strip [expr {$row eq "north" ? [um [expr {[$core yMax] - [$box yMax]}]] : [um [expr {[$box yMin] - [$core yMin]}]]}]
-            result [expr {$strip >= $::least_strip - 0.01}] [format "%s row: %s is %.1f um from the core edge (at least %.0f)" $row $name $strip $::least_strip]
-            set top [um [$box yMax]]
-            set above [expr {$top - floor($top / $::sram_top_pitch) * $::sram_top_pitch}]
-            result [expr {abs($above - $::sram_top_offset) < 0.05}] \
-                [format "%s row: %s top edge %.2f um, %.2f um above a multiple of %.1f (target %.1f)" $row $name $top $above $::sram_top_pitch $::sram_top_offset]
-            set halo [$inst getHalo]
-            set halo_ok [expr {$halo ne "NULL"}]
-            if {$halo_ok} {
-                foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
-                    if {[um $side] < $::least_halo - 0.01} {
-                        set halo_ok 0
-                    }
-                }
-            }
-            result $halo_ok "$row row: $name has a halo of at least $::least_halo um"
+            set widest [expr {$::least_strip + $::sram_top_pitch}]
+            result [expr {$strip >= $::least_strip - 0.01 && $strip < $widest}] \
+                [format "%s row: %s is %.1f um from the core edge (%.0f to %.1f)" $row $name $strip $::least_strip $widest]
+
             if {$previous ne ""} {
                 set west [$previous getBBox]
-                set channel [um [expr {[$box xMin] - [$west xMax]}]]
-                if {$channel < $::least_channel + 1.0} {
-                    set ::rows_bind 1
-                }
-                result [expr {$channel >= $::least_channel - 0.01}] \
-                    [format "%s row: channel %.1f um west of %s (at least %.0f)" $row $channel $name $::least_channel]
+                set gap [um [expr {[$box xMin] - [$west xMax]}]]
+                result [expr {$gap >= $::least_channel - 0.01 && abs($gap - $channel) < [site_width]}] \
+                    [format "%s row: channel %.1f um west of %s (at least %.0f, %.1f from the core width)" \
+                        $row $gap $name $::least_channel $channel]
                 set covered 0
                 foreach area $soft {
                     if {[$area xMin] <= [$west xMax] + [dbu_of $::least_halo] && [$area xMax] >= [$box xMin] - [dbu_of $::least_halo] \
@@ -356,6 +429,48 @@ proc check_macros {} {
             }
             set previous $inst
         }
+    }
+
+    # centre band between the rows' halos
+    set halo [setting MACRO_HALO]
+    set ::band_bottom [um [$core yMin]]
+    foreach inst $south {
+        set ::band_bottom [expr {max($::band_bottom, [um [[$inst getBBox] yMax]] + $halo)}]
+    }
+    set ::band_top [um [$core yMax]]
+    foreach inst $north {
+        set ::band_top [expr {min($::band_top, [um [[$inst getBBox] yMin]] - $halo)}]
+    }
+
+    # ring at the band's west end
+    if {$::band_ring ne ""} {
+        check_macro ring $::band_ring R0
+        set box [$::band_ring getBBox]
+        set name [$::band_ring getName]
+        set channel [setting MACRO_CHANNEL]
+        set below [expr {[um [$box yMin]] - $halo - $::band_bottom}]
+        set above [expr {$::band_top - [um [$box yMax]] - $halo}]
+        result [expr {$below >= 0 && $above >= 0}] \
+            [format "ring: %s and its halo in the centre band (y %.1f to %.1f um), as the north row with it needs %.1f um of the %.1f um core" \
+                $name $::band_bottom $::band_top $ring_row_width $core_width]
+        set west_gap [um [expr {[$box xMin] - [$core xMin]}]]
+        set least_gap [setting RING_WEST_GAP]
+        result [expr {$west_gap >= $least_gap - 0.01 && $west_gap < $least_gap + $channel}] \
+            [format "ring: %s is %.1f um from the west core edge (%.0f to %.0f, at the band's west end)" \
+                $name $west_gap $least_gap [expr {$least_gap + $channel}]]
+        result [expr {$above >= $channel - 0.01}] \
+            [format "ring: %.1f um clear between the halos of %s and the north row (at least %.0f)" $above $name $channel]
+        result [expr {$below >= $channel - 0.01}] \
+            [format "ring: %.1f um clear between the halos of %s and the south row (at least %.0f)" $below $name $channel]
+    }
+
+    # pin channels of the south row, either side of the code memory
+    set ::scan_channel {}
+    set ::register_channel {}
+    if {[llength $south] >= 3} {
+        lassign $south held code bank
+        set ::scan_channel [list [um [[$held getBBox] xMax]] [um [[$code getBBox] xMin]]]
+        set ::register_channel [list [um [[$code getBBox] xMax]] [um [[$bank getBBox] xMin]]]
     }
 
     # no standard cell inside a halo
@@ -377,8 +492,8 @@ proc check_macros {} {
     result [expr {$intruders == 0}] "halos: $intruders standard cells within $::least_halo um of an SRAM"
 }
 
-proc dbu_of {microns} {
-    expr {round($microns * $::dbu)}
+proc listed {names} {
+    expr {[llength $names] ? ": [lrange $names 0 9]" : ""}
 }
 
 proc check_pins {} {
@@ -388,30 +503,52 @@ proc check_pins {} {
     foreach pattern {clk rst_n sample_*} { dict set sides $pattern west }
     foreach pattern {handoff_*} { dict set sides $pattern east }
     foreach pattern {reg_* scan_*} { dict set sides $pattern south }
+    set halo [setting MACRO_HALO]
+    if {$::band_ring ne ""} {
+        set ring_bottom [expr {[um [[$::band_ring getBBox] yMin]] - $halo}]
+        set ring_top [expr {[um [[$::band_ring getBBox] yMax]] + $halo}]
+    }
 
     set wrong {}
+    set supply {}
+    set supplies 0
+    set outside_band {}
+    set ring_side {}
+    set off_channel {}
     set high {}
     set counted 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            incr supplies
+            set edges {}
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    if {[$box xMin] <= [$die xMin]} {
+                        dict set edges west 1
+                    } elseif {[$box xMax] >= [$die xMax]} {
+                        dict set edges east 1
+                    } else {
+                        lappend supply "$name (inside the die)"
+                    }
+                    if {$layer ne "met5"} {
+                        lappend supply "$name ($layer)"
+                    }
+                }
+            }
+            if {[dict size $edges] < 2} {
+                lappend supply "$name (not at both edges)"
+            }
+            continue
+        }
+        incr counted
         set side ""
         dict for {pattern edge} $sides {
             if {[string match $pattern $name]} {
                 set side $edge
             }
         }
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            foreach pin [$bterm getBPins] {
-                foreach box [$pin getBoxes] {
-                    set layer [[$box getTechLayer] getName]
-                    if {$layer ne "met5" || ([$box xMin] > [$die xMin] && [$box xMax] < [$die xMax])} {
-                        lappend wrong "$name ($layer, not at the west or east edge on met5)"
-                    }
-                }
-            }
-            continue
-        }
-        incr counted
         if {$side eq ""} {
             lappend wrong "$name (no side given)"
             continue
@@ -434,12 +571,41 @@ proc check_pins {} {
                 if {[layer_level [[$box getTechLayer] getName]] > [layer_level $::top_signal_layer]} {
                     lappend high "$name ([[$box getTechLayer] getName])"
                 }
+                set bottom [um [$box yMin]]
+                set top [um [$box yMax]]
+                set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+                if {$side in {west east} && ($bottom < $::band_bottom - 0.01 || $top > $::band_top + 0.01)} {
+                    lappend outside_band [format "%s (y %.1f)" $name $bottom]
+                }
+                if {$::band_ring ne "" && [string match sample_* $name] && $top > $ring_bottom + 0.01} {
+                    lappend ring_side [format "%s (y %.1f, not below the ring)" $name $bottom]
+                }
+                if {$::band_ring ne "" && $name in {clk rst_n} && $bottom < $ring_top - 0.01} {
+                    lappend ring_side [format "%s (y %.1f, not above the ring)" $name $bottom]
+                }
+                foreach {pattern channel} [list reg_* $::register_channel scan_* $::scan_channel] {
+                    if {[string match $pattern $name] && ![llength $channel]} {
+                        lappend off_channel "$name (no channel)"
+                    } elseif {[string match $pattern $name] && ($middle < [lindex $channel 0] || $middle > [lindex $channel 1])} {
+                        lappend off_channel [format "%s (x %.1f)" $name $middle]
+                    }
+                }
             }
         }
     }
     result [expr {$counted > 0 && ![llength $wrong]}] \
-        "pins: $counted signal ports on their edges (clocks, reset and sample west, handoff east, register port and scan south)[expr {[llength $wrong] ? ": [lrange $wrong 0 9]" : ""}]"
-    result [expr {![llength $high]}] "pins: signal pins on $::top_signal_layer or below[expr {[llength $high] ? ": [lrange $high 0 9]" : ""}]"
+        "pins: $counted signal ports on their edges (clk, rst_n and sample west, handoff east, register port and scan south)[listed $wrong]"
+    result [expr {![llength $outside_band]}] \
+        [format "pins: west and east ports inside the centre band (y %.1f to %.1f um)%s" $::band_bottom $::band_top [listed $outside_band]]
+    if {$::band_ring ne ""} {
+        result [expr {![llength $ring_side]}] \
+            [format "pins: sample ports below the ring's halo (y up to %.1f um), clk and rst_n above it (y from %.1f um)%s" \
+                $ring_bottom $ring_top [listed $ring_side]]
+    }
+    result [expr {[llength $::register_channel] && ![llength $off_channel]}] \
+        "pins: register port in the south row's channel east of the code memory, scan in the one west of it[listed $off_channel]"
+    result [expr {$supplies > 0 && ![llength $supply]}] "pins: $supplies supply ports on met5 at the west and east edges[listed $supply]"
+    result [expr {![llength $high]}] "pins: signal pins on $::top_signal_layer or below[listed $high]"
 }
 
 proc check_wires {} {

@@ -29,7 +29,7 @@ step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,cov
 
 # flow through placement, its checks and the proof against the RTL
 step flow make ci-flow
-step flow-checks-fail make ci-flow-test check-floorplan-test
+step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test
 
 # constraints and taps on the placed layout
 step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early

@@ -75,8 +75,8 @@ foreach clock {clk reg_clk} {
     set tree_slews [lmap pin [clock_network_pins $clock] { get_property $pin slew_max }]
     set sram_mean [expr {[llength $srams] ? [format %.3f [mean $srams]] : "-"}]
 
-    puts $report [format "%-8s %-6s %-6s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8s %8.3f %8.3f" \
-        $clock $::env(MODE) $::env(CORNER) [llength $all] \
+    puts $report [format "%-8s %-6s %-6s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8s %8.3f %8.3f" \
+        $clock $::env(MODE) $::env(CORNER) [llength $all] [llength $srams] \
         [tcl::mathfunc::min {*}$all] [mean $all] [tcl::mathfunc::max {*}$all] \
         [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
         [mean $flops] $sram_mean [tcl::mathfunc::max {*}$sink_slews] [tcl::mathfunc::max {*}$tree_slews]]

@@ -3,6 +3,7 @@ export FLOORPLAN_ASPECT = 1.4
 export MACRO_HALO = 20
 export MACRO_CHANNEL = 60
 export MACRO_STRIP = 60
+export RING_WEST_GAP = 60
 export MAX_ROUTING_LAYER = met5
 export MIN_CLK_ROUTING_LAYER = met3
 export IO_PLACER_H = met3
