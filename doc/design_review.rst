@@ -4,6 +4,7 @@ Bodensee-ACQ design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, in four readings: ordinary operation, limits and mode changes, the budgets, and an open reading.
 A second reading of the plan and the requirements added S1 to S4.
+A reading of the changed floorplan (the ring in the centre band at five lanes) added F1 to F4, and a reading of the specification's floorplan as built, by a reader with only the requirements and that section, added F5 to F9.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table:: Findings
@@ -23,8 +24,8 @@ Each row gives the failing case, its severity, the fix now in the specification,
    * - R2
      - At 5 lanes a row of ring and four banks with 120 um channels needs 2,919 um in a 2,723 um core
      - high
-     - Channels sized from the core width, at least 60 um; core width the larger of the utilization width and the longest row; 5-lane row split stated
-     - Floorplan check in CI at the chosen ``LANES``; floorplan runs at the other lane counts in runs/
+     - Channels sized from the core width, at least 60 um; the outline set by utilization and aspect ratio alone, and at 5 lanes the ring moved into the centre band (F1 to F4)
+     - Floorplan check in CI; the floorplan script's fit test (``make floorplan-fit-test``)
    * - R3
      - A back-to-back burst overwrites samples 56 to 127 of a frame before its forward transform reads them
      - high
@@ -68,8 +69,8 @@ Each row gives the failing case, its severity, the fix now in the specification,
    * - R11
      - Port 1's address pins lie on the port-0 face, so read addresses ran 460 um round each macro
      - medium
-     - Bottom face toward the centre band (north R0, south MX); read data registered in the outer strip
-     - Floorplan check of orientation; placed timing of read paths in the trial netlist run
+     - Bottom face toward the centre band (north R0, south MX); read data registered in the half cycle after the read
+     - Floorplan check of orientation; placed and routed timing of each macro's reads (``make transport``)
    * - R12
      - The growth bound of a decimation-in-frequency stage was given as 1 + sqrt(2)
      - low
@@ -95,5 +96,50 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - medium
      - Captured write, address and data registers have no reset and load only on acceptance; the ``reg_rst_n`` minimum length covers the core finishing or dropping the request
      - Bench run ``test=reset_port`` with ``reg_rst_n`` at each point of a transfer
+   * - F1
+     - At 5 lanes there are 18 SRAM clock pins, not 16, and each lane and detect pick among six banks, while the floorplan text placed only lanes 1 to 3
+     - medium
+     - Counts written from ``LANES``: 2 x (``LANES`` + 4) clock pins, (``LANES`` + 1):1 multiplexers both ways, and a place for every lane
+     - Clock report of the built design lists its SRAM clock pins (18, run ``outline-1``); transport report of every macro at placement and after routing
+   * - F2
+     - With the ring in the band, bank 0 stands in the north-west corner, about 3.0 mm Manhattan from detect at the east edge, against the 2.5 mm budgeted
+     - medium
+     - Transport budget derived for the chosen arrangement at ss (about 3 mm of buffered wire), checked at placement; the far client's multiplexer and register moved first, a register stage last
+     - ``make transport`` at placement and after routing (worst read +6.68 ns over 1,162 um at placement, run ``outline-1``); ECO timing at the late kit's RC
+   * - F3
+     - Capture was placed both at the west edge and east of the ring, and lane 0 both east of the ring and below it, where the 520 x 220 um gap cannot hold lane 0, capture and the face registers
+     - medium
+     - Capture's logic and lane 0 east of the ring; the gaps above and below it hold only capture's input registers and the ring's face registers
+     - Floorplan check of the ring's place and gaps; placed positions of each unit and the layout picture (run ``outline-1``)
+   * - F4
+     - The plan put ``csb1`` on the top face, while the LEF has ``addr0[7:1]``, ``csb0`` and ``web0`` on the west face and ``addr1[3:1]`` and ``csb1`` on the east face, so the ring's port 0 faces the core edge
+     - low
+     - Faces stated from the LEF; the ring in R0 with a 60 um gap at the west edge for capture's address and select registers, so that port 0 faces the sample pins and port 1 lane 0
+     - Floorplan check of orientation and west gap; placed timing of the ring's writes (``make transport``)
+   * - F5
+     - The half-cycle read from ``dout1`` on the top face, which faces away from the band in both rows, was not budgeted, and goes round the macro: 657 um to the band's edge for the worst bit, more to registers in the band
+     - high
+     - Budget stated (about 5.6 ns for the macro's clock-to-output and up to about 1.6 mm of wire); rows kept, since the routed layout meets it with margin
+     - ``make transport`` reports the half-cycle read of every macro (worst +2.794 ns routed, run ``outline-1``); sign-off slack
+   * - F6
+     - The handoff ports leave about 4 ns inside the block, and the re-arm at the east edge fans out to every lane, lane 0 about 1.7 mm away
+     - high
+     - No change of logic: the placer pulls the lanes and detect into the middle of the band; the port paths are reported beside the transport
+     - ``make transport`` port rows (handoff inputs +1.946 ns, outputs +0.949 ns routed, run ``outline-1``); sign-off slack with the port budgets
+   * - F7
+     - The floorplan named no pin, tree or place for ``reg_clk`` and ``reg_rst_n``
+     - medium
+     - Both pins are with the register port in the channel east of ``u_code``; ``reg_clk`` has its own tree of drive 4 and up
+     - Floorplan check of pin sides; clock report of ``reg_clk`` at every corner
+   * - F8
+     - Port 1's address was said to face east and north, while ``addr1[7:4]`` is on the bottom face; the 512x32 macro's faces (``clk0`` on the west face) were not given
+     - low
+     - Faces of both macros tabled from their LEFs and the text corrected
+     - Placed timing of the ring's reads and writes (``make transport``)
+   * - F9
+     - The 6.9 um top-edge rule puts no pin on a met3 track (0.17 to 0.31 um off)
+     - low
+     - None: the rule is empirical, from the sign-off command's notes on flow traps, and is stated so; pins are reached off the tracks
+     - Router and DRC deck clean at sign-off
 
 The reviewers found sound: macro area and the 4-lane outline, pin counts per edge, the half-cycle SRAM read (5.875 ns available), the handoff port budget (about 3.5 ns after uncertainty, setup and skew), the in-place dependency distance (128 slots or more in both orders), overlap-save lags and code addressing, bank ownership without deadlock, the handoff latency, and the IR estimate (under 10 mV at 110 mA against 54 mV).

@@ -397,40 +397,116 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp``) stop idle lanes, fill, detect and cap
 Floorplan
 =========
 
-The outline is a rectangle, wider than tall, sized at RTL freeze so that the synthesized cells with scan plus the macros fill 46% of the core.
-The aspect ratio is 1.4:1 unless the SRAM rows need more width.
+The outline is a rectangle of 1.4:1, wider than tall, sized at RTL freeze so that the synthesized cells with scan plus the macros fill 46% of the core.
+Utilization and aspect ratio alone set it, and the macro arrangement must fit inside.
+The floorplan script stops with an error when a row of macros or the centre band does not fit, rather than change the outline.
 
-.. table:: Outline at RTL freeze (five lanes, flow run of commit f9158fe)
+.. table:: Outline at RTL freeze (five lanes, synthesis of commit aa2d27e)
 
-   ===========================================  ==================
+   ===========================================  ==========================
    Item                                         Value
-   ===========================================  ==================
+   ===========================================  ==========================
    Synthesized cells                            278,329 um2
    Scan flip-flops over plain ones              32,245 um2
    Macros (8 x 256x32, 1 x 512x32)              1,810,239 um2
    Core area at 46%                             4,610,463 um2
-   Width at 1.4:1                               2,539 um
-   North row (ring and banks 0 to 3)            2,680.42 um
-   Core                                         2,680.42 x 1,719.04 um
-   Die (10 um margin)                           2,700.66 x 1,740.80 um
+   Core (1.4:1, on the site and row grid)       2,541.04 x 1,814.24 um
+   Die (10 um margin)                           2,561.28 x 1,836.00 um
+   Die area                                     4,702,510 um2
    Utilization                                  46.0%
-   Aspect ratio                                 1.56:1
-   ===========================================  ==================
+   Aspect ratio of the core                     1.40:1
+   ===========================================  ==========================
 
-The north row holds five 479.78 um macros, four 60 um channels and two 20 um halos at the row ends, 2,680 um in all, wider than the 2,539 um that 46% at 1.4:1 gives.
-The core therefore takes the row's width and the height that keeps 46%, and the rectangle comes out at 1.56:1 rather than 1.4:1.
-The centre band between the two rows' halos is about 730 um tall.
+Macros
+------
 
-The macros stand in two rows along the north and south edges, with a strip of at least 60 um between each row and the core edge.
-A macro's bottom face carries port 0 and most of port 1's address.
-Only ``dout1``, ``clk1``, ``csb1`` and ``addr1[0]`` lie at its top.
-The north row holds ``u_ring`` at the west and then banks 0 to 2, unrotated (R0), so that the bottom face looks south into the centre band.
-The south row holds ``u_held`` at the west, then ``u_code`` and banks 3 and 4, mirrored (MX), so that the bottom face looks north.
-At five lanes the north row holds ``u_ring`` and banks 0 to 3 and the south row ``u_held``, ``u_code`` and banks 4 and 5.
-Channels between macros are at least 60 um and are sized from the core width.
-The core width is the larger of the width that utilization and aspect ratio give and the longest row at 60 um channels with its 20 um halos.
+The macros stand in two rows along the north and south edges, with a strip of 60 um between each row and the core edge, and a halo of 20 um round every macro.
+The faces of the macros carry these pins (from their LEFs, unrotated):
 
-The centre band holds capture at the west beside the sample pins, lane 0 between the ring and the held memory, fill above the held and code memories, lanes 1 to 3 under the banks, the scheduler and registers near the register pins, and detect and handoff at the east edge.
+.. table:: SRAM pin faces
+
+   ======  ==================================================================  ==============================================================
+   Face    256x32                                                              512x32
+   ======  ==================================================================  ==============================================================
+   bottom  ``clk0``, ``din0``, ``dout0``, ``wmask0``, ``addr0[0]``,             ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+           ``addr1[7:4]``
+   west    ``addr0[7:1]``, ``csb0``, ``web0``                                  ``clk0``, ``addr0[8:2]``, ``csb0``, ``web0``
+   east    ``addr1[3:1]``, ``csb1``                                            ``addr1[6:2]``, ``csb1``
+   top     ``clk1``, ``dout1``, ``addr1[0]``                                   ``clk1``, ``dout1``, ``addr1[1:0]``
+   ======  ==================================================================  ==============================================================
+
+The north row is unrotated (R0) and the south row mirrored (MX), so that every bottom face looks into the centre band, where the write and read-address registers sit.
+Read data leave at the top face and are registered in the half cycle after the read, which costs them the way round the macro, since met1 to met4 are blocked over it.
+The half cycle (6.25 ns less uncertainty and derates, about 5.6 ns) must hold the macro's clock-to-output and up to about 1.6 mm of wire, and ``make transport`` reports it for every macro.
+Each top edge is set 0.8 um above a multiple of 6.9 um.
+The rule is empirical and comes from the sign-off command's notes on flow traps (``signoff help closing``, section sky130hd at size), where this alignment routed and offsets of 2.5 and 3.6 um overflowed.
+It places no pin on a track, and the router reaches the pins off the tracks.
+
+The north row holds banks 0 to ``LANES - 2``, and the south row ``u_held``, ``u_code`` and the last two banks.
+Channels are sized from the core width and must be at least 60 um.
+``u_ring`` heads the north row while that row still fits the width.
+At five lanes it does not: five 256x32 macros with their channels and halos need 2,679 um against 2,541 um.
+The ring then stands at the west end of the centre band, unrotated, beside the sample pins.
+Its clients are capture, which writes port 0, and lane 0's forward pass, which reads port 1.
+In R0 port 0's address and selects face west and its write data south, towards the sample pins.
+Port 1's address lies on the east face and at the east end of the bottom face, and its read data on the top face, on the side of lane 0.
+A gap of 60 um between the core's west edge and the ring (its halo and 40 um of rows) holds capture's address and select registers beside the west face.
+
+.. table:: Arrangement at five lanes (flow run ``outline-1``)
+
+   ============  ==========================================  ===========  ==========
+   Place         Macros, west to east                        Orientation  Channels
+   ============  ==========================================  ===========  ==========
+   north row     banks 0, 1, 2, 3                            R0           193.7 um
+   south row     ``u_held``, ``u_code``, banks 4, 5          MX           126.0 um
+   centre band   ``u_ring``, 60 um from the west core edge   R0           --
+   ============  ==========================================  ===========  ==========
+
+The centre band is 832 um tall between the rows' halos.
+The ring and its halo take 438 um of it, centred, which leaves 197 um above and below.
+
+Pins and logic
+--------------
+
+The sample pins sit on the west edge below the ring, beside its write data face, and ``clk`` and ``rst_n`` on the west edge above it.
+The register port pins, ``reg_clk`` and ``reg_rst_n`` among them, are on the south edge in the channel between ``u_code`` and bank 4, beside the register port and its synchronizers.
+The handoff pins sit on the east edge within the band.
+The scan pins are in the channel between ``u_held`` and ``u_code``.
+Pins are on met2 to met4.
+
+The placer puts the logic in the band by its connections, without fences.
+Capture's registers and the ring's write registers sit in the gap below the ring, and the ring's read registers above it.
+Lane 0 lies east of the ring, fill above the code memory, lanes 1 to 4 in the middle of the band under banks 1 and 2, and detect, handoff and the registers above bank 4.
+The banks' own registers gather in the middle of the band too, near their many clients, and not beside their macros.
+The run record of the outline gives the placed position of each unit.
+The soft blockages over the row channels keep the placer out of their mouths.
+
+Transport
+---------
+
+A macro's read register has one cycle to reach its client through the (``LANES + 1``):1 multiplexer, and a client has one cycle to reach a macro's write and address registers.
+At 12.5 ns less 0.375 ns of uncertainty and 5% derates this allows about 3 mm of buffered wire at ss, with about 1 ns of logic, and the late kit adds 8 to 12% to the wire capacitance.
+The longest path is therefore checked at placement and after routing by ``make transport``, which reports the worst slack at ss in func of each macro's half-cycle read, read transport and write transport, and of the port paths, with the distance between the path's ends.
+
+.. table:: Transport at ss in func (flow run ``outline-1``; slack in ns, distance between the path's ends in um)
+
+   =========================  ===============  =============
+   Path                       At placement     Routed
+   =========================  ===============  =============
+   half-cycle read, worst     +2.613 (1,625)   +2.794 (896)
+   read transport, worst      +6.676 (1,162)   +6.520 (954)
+   write transport, worst     +7.582 (887)     +7.360 (617)
+   sample inputs              +4.099 (1,145)   +3.799 (1,145)
+   handoff inputs             +2.753 (674)     +1.946 (674)
+   handoff outputs            +1.466 (922)     +0.949 (1,107)
+   =========================  ===============  =============
+
+The worst half-cycle read is bank 5's, whose read registers sit in the middle of the band, and the worst read transport the ring's to lane 0.
+The handoff ports leave about 4 ns inside the block and carry the clock's insertion delay, so they are the tightest of these paths.
+The placer keeps every client within about 1.2 mm of its macro, so no transport path sets the clock.
+
+Power and clock
+---------------
 
 Signals route on met1 to met4, and met5 carries power only.
 The grid is met1 rails, met4 vertical straps and met5 horizontal straps that cross the macros and join their rings.
@@ -438,7 +514,8 @@ The block is fed at the ends of its met5 straps on the west and east edges, and 
 Each macro is taken at 5 mW, and the limit is a 3% drop on each rail.
 
 ``clk`` enters at the west.
-Its tree reaches every flop and all sixteen SRAM clock pins, balanced together, and uses clock buffers of drive 4 or more only.
+Its tree reaches every flop and both clock pins of every macro, 2 x (``LANES`` + 4) pins or 18 at five lanes, balanced together, and uses clock buffers of drive 4 or more only.
+``reg_clk`` enters at the south with the register port and has a tree of its own, of the same buffers, to the 83 registers of its domain.
 
 RTL freeze
 ==========
