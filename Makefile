@@ -167,7 +167,7 @@ $(FLOW_DIR)/grt.rpt: $(FLOW_DIR)/grt.sha256
 	grep -q '^global route overflow: 0 ' $(FLOW_REPORTS)/global_route_overflow.rpt
 	cp $(FLOW_REPORTS)/global_route_overflow.rpt $@
 
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/pre_detail_route.tcl flow/post_detail_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/pre_detail_route.tcl flow/post_detail_route.tcl tools/net_layers.tcl
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/grt.rpt FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
