@@ -11,7 +11,7 @@ $(LATE_KIT_FILES) &: flow/late_kit.py flow/late_kit_banned.py flow/late_kit_bann
 	$(MAKE) --no-print-directory late-kit
 
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/final.def $(LATE_KIT_FILES) $(KIT_VIEWS) $(wildcard constraints/*.sdc) \
-	eco/eco.tcl flow/pre_global_route.tcl flow/padding.tcl
+	eco/eco.tcl flow/pre_global_route.tcl flow/post_detail_route.tcl flow/padding.tcl tools/tools.mk tools/net_layers.tcl
 
 $(ECO_DIR)/inputs.sha256: $(FLOW_DIR)/final.def $(LATE_KIT_FILES) FORCE
 	$(call content_stamp,$(ECO_INPUTS))
@@ -24,6 +24,7 @@ $(ECO_DIR)/eco.def: $(ECO_DIR)/inputs.sha256
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_DIR)/final.def $(ECO_START)/
 	ECO_DIR=$(ECO_DIR) ECO_START_ODB=$(ECO_START)/6_final.odb LATE_KIT_DIR=$(LATE_KIT_DIR) \
 		SLOW_LIB_FILES="$(SS_LIBS)" FAST_LIB_FILES="$(FF_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=flow \
+		ANTENNA_DIODE=sky130_fd_sc_hd__diode_2 REPORTS_DIR=$(ECO_DIR) $(FLOW_TOOL_VARS) \
 		$(LAYOUT_RUN) eco/eco.tcl > $(ECO_DIR)/eco_run.log 2>&1 || { tail -20 $(ECO_DIR)/eco_run.log; exit 1; }
 	grep -E '\[INFO ECO-' $(ECO_DIR)/eco_run.log
 

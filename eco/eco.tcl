@@ -148,16 +148,12 @@ proc reroute_changes {state round} {
     utl::info ECO 22 "round $round: [dict size $changed] cells changed, $rerouted nets to reroute"
     global_route -end_incremental
 
-    repair_antennas -ratio_margin 30
-    check_placement -verbose
-
-    set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $::out/route_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
-    for {set repeat 1} {$repeat <= 3 && [check_antennas] > 0} {incr repeat} {
-        repair_antennas -ratio_margin 30
-        detailed_route {*}$route_args
-    }
+    # Antennas are repaired on the detailed routes only, with bridges first. A diode repair of the
+    # global routes at a margin of 30 added 1,625 diodes, half the changed-cell limit.
+    set ::all_args [list -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $::out/route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
+    detailed_route {*}$::all_args
+    source flow/post_detail_route.tcl
 }
 
 # Filler cells and metal fill are taken out for each round and put back before it is timed, since
@@ -262,14 +258,18 @@ write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog -remove_cells $physical_only $out/bodensee_acq.v
 
-# changes against the closed layout, physical cells aside
-# A resized cell that legalization moved counts as moved too.
+# changes against the closed layout, fillers aside
+# Antenna diodes count as added cells. A resized cell that legalization moved counts as moved too.
+proc is_filler {master} {
+    expr {[[[ord::get_db] findMaster $master] getType] eq "CORE_SPACER"}
+}
+
 set counts {added 0 removed 0 resized 0 moved 0}
 set list_file [open $out/changes.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$master in $physical_only} {
+    if {[is_filler $master]} {
         continue
     }
     if {![dict exists $start master $name]} {
@@ -287,7 +287,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {name master} [dict get $start master] {
-    if {$master ni $physical_only && [$block findInst $name] eq "NULL"} {
+    if {![is_filler $master] && [$block findInst $name] eq "NULL"} {
         dict incr counts removed
         puts $list_file "removed $name $master"
     }
