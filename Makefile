@@ -317,6 +317,7 @@ FLOORPLAN_MISSES = 'MISS  flow setting: MAX_ROUTING_LAYER met5' 'MISS  north row
 	'MISS  ring: -10.7 um clear between .* south row' 'MISS  halos: 1 standard cells' 'MISS  outline: .* aspect 1.557' \
 	'MISS  pins: .*clk \(east, not west\)' 'MISS  pins: west and east ports inside the centre band.*handoff_valid' \
 	'MISS  pins: sample ports below .*sample_i\[0\] \(y 1049.7, not below the ring\)' 'MISS  pins: register port .*reg_ack' \
+	'MISS  wires: 2 of 2 routed signal nets above met4' \
 	'MISS  scan: 1 flip-flops without scan' 'MISS  scan chain 0: 0 flip-flops' '^floorplan check: .* misses$$'
 
 check-floorplan-test: $(SRAM_LEFS)
@@ -413,8 +414,8 @@ FORCE:
 
 # testbench runs
 include tools/sim.mk
-include tools/checks.mk
 include eco/eco.mk
+include tools/checks.mk
 
 # sign-off: the command on the routed layout, then the project's own checks
 # the two variants are judged side by side, each with its log beside its report
@@ -423,7 +424,7 @@ signoff: gds views eco
 	mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/bodensee_acq.toml > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
 	signoff run signoff/bodensee_acq.toml -D variant=eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	cat $(BUILD)/signoff/base.log $(BUILD)/signoff/eco.log; \

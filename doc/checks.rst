@@ -20,9 +20,16 @@ The make targets are kept in the make include under ``tools/``.
                             LEF
    ``banned-check``         the flow's banned-cell count per stage      no layout stage adds a cell that the late kit
                                                                         bans
+   ``xcheck-netlist``       final netlist                               no control output unknown after reset, in four
+                                                                        states
    =======================  ==========================================  ===============================================
 
-``make checks`` runs all four, and ``make checks-test`` runs each on its bad input.
+``make checks`` runs all five, and ``make checks-test`` runs the first four on their bad inputs.
+``xcheck-netlist`` is the testbench of the RTL X check (``make xcheck``) on the netlist, and ``make xcheck-selftest`` shows that testbench failing on a bad input.
+
+``make checks-eco`` runs the scan shift simulation, the handoff latency and the X check on the ECO's netlist, the floorplan and scan check on the ECO's DEF, and requires the ECO's count of banned instances to be 0.
+The starting utilization is not checked again there, because it is a figure of the floorplan, which the ECO keeps with the outline and every macro (sign-off's ``frozen`` check).
+``make signoff`` runs the checks of both layouts.
 
 Scan shift simulation
 =====================
@@ -126,12 +133,15 @@ The band lies between the halos of the two rows.
    south channels   ``reg_*`` between ``u_code`` and the next bank, ``scan_*`` between ``u_held`` and
                     ``u_code``
    pin layers       supply ports on met5 at both the west and the east edge, signal pins met4 or below
-   wires            no signal wire above met4
+   wires            no signal wire or via above met4, read from the DEF's nets
    scan             every flip-flop a scan flip-flop, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``
                     with both ports gated by ``scan_mode``, chains 0 to 6 on ``clk`` and chain 7 on
                     ``reg_clk``, no chain ending on a synchronizer stage, every scan flip-flop on a
                     chain, ``scan_en`` through a buffer tree with at most 64 loads on the port net
    ===============  ====================================================================================
+
+The same check runs on the routed ECO's DEF in ``make checks-eco``, where the wires item has routes to read.
+Antenna diodes on a net are passed over when the scan chains and port gates are traced.
 
 The utilization counts the placed standard cells without taps, fill and decap, plus the SRAMs, over the core.
 Placement adds port buffers and repair to the floorplan's 46%, so the figure may rise to about 52%.

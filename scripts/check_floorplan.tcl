@@ -87,10 +87,11 @@ proc driver_of {net} {
     return NULL
 }
 
+# inputs on a net, antenna diodes aside
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
             lappend loads $iterm
         }
     }
@@ -608,28 +609,57 @@ proc check_pins {} {
     result [expr {![llength $high]}] "pins: signal pins on $::top_signal_layer or below[listed $high]"
 }
 
+# signal wires and vias above the top signal layer, read from the DEF's NETS section
 proc check_wires {} {
-    set high 0
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
+    set level [layer_level $::top_signal_layer]
+    set high_layers {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getRoutingLevel] > $level} {
+            lappend high_layers [$layer getName]
         }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        incr routed
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] > [layer_level $::top_signal_layer]} {
-                incr high
+    }
+    set high_vias {}
+    foreach via [[[ord::get_db] getTech] getVias] {
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] in $high_layers} {
+                lappend high_vias [$via getName]
                 break
             }
         }
     }
+    set file [open $::env(FLOORPLAN_DEF)]
+    set in_nets 0
+    set routed {}
+    set high {}
+    set net ""
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS\s} $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)} $line -> net]} {
+            continue
+        }
+        if {![regexp {^\s*\+?\s*(ROUTED|NEW|FIXED|COVER)\s+(\S+)(.*)$} $line -> - layer rest]} {
+            continue
+        }
+        dict set routed $net 1
+        set over [expr {$layer in $high_layers}]
+        foreach token [regexp -all -inline {\S+} $rest] {
+            if {$token in $high_vias} {
+                set over 1
+            }
+        }
+        if {$over} {
+            dict set high $net 1
+        }
+    }
+    close $file
+    set routed [dict size $routed]
+    set high [dict size $high]
     result [expr {$high == 0}] "wires: $high of $routed routed signal nets above $::top_signal_layer"
 }
 

@@ -51,8 +51,10 @@ NETS 9 ;
     - clk ( PIN clk ) ( u_capture.count_q CLK ) + USE SIGNAL ;
     - rst_n ( PIN rst_n ) ( u_capture.count_q RESET_B ) + USE SIGNAL ;
     - sample_i[0] ( PIN sample_i[0] ) ( u_capture.sample_buf A ) + USE SIGNAL ;
-    - handoff_valid ( PIN handoff_valid ) + USE SIGNAL ;
-    - reg_ack ( PIN reg_ack ) + USE SIGNAL ;
+    - handoff_valid ( PIN handoff_valid ) + USE SIGNAL
+      + ROUTED met5 ( 2400000 600000 ) ( 2500000 * ) ;
+    - reg_ack ( PIN reg_ack ) + USE SIGNAL
+      + ROUTED met4 ( 1300000 20000 ) ( * 80000 ) M4M5_PR ;
     - scan_en ( PIN scan_en ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;
