@@ -106,8 +106,30 @@ banned-check-test:
 		|| { echo "banned-check-test: hold_repair.rpt passes"; exit 1; }
 	@echo "banned-check-test: hold_repair.rpt fails, as it must"
 
-checks: scan-sim latency-check utilization-check banned-check
+# four-state run of a netlist from reset, with no control output unknown
+define xcheck_run
+	@mkdir -p $(2)
+	@printf '%s\n' $(GATE_MODELS) $(1) tb/xcheck_tb.sv > $(2)/files.f
+	@$(CHECK_SIM) -f $(2)/files.f --top xcheck_tb > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status
+	@grep -E 'XCHECK|ERROR' $(2)/sim.log | tail -3 || tail -5 $(2)/sim.log
+	@test "$$(cat $(2)/sim.status)" = 0 && grep -q 'XCHECK PASS' $(2)/sim.log
+endef
+
+xcheck-netlist: $(FLOW_DIR)/final.def $(SRAM_MODELS)
+	$(call xcheck_run,$(FINAL_NETLIST),$(CHECKS_DIR)/xcheck_netlist)
+
+checks: scan-sim latency-check utilization-check banned-check xcheck-netlist
 checks-test: scan-sim-test latency-check-test utilization-check-test banned-check-test
 
+# the same checks on the ECO's database, but the starting utilization, which is the floorplan's and
+# stays as the ECO keeps the outline and every macro
+ECO_CHECKS = FINAL_NETLIST=$(abspath $(ECO_DIR))/$(TOP).v CHECKS_DIR=$(BUILD)/checks_eco
+
+checks-eco: $(ECO_DIR)/banned.rpt $(SRAM_MODELS)
+	$(MAKE) --no-print-directory scan-sim latency-check xcheck-netlist $(ECO_CHECKS)
+	FLOORPLAN_DEF=$(ECO_DIR)/eco.def FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(ECO_DIR)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(ok|MISS|floorplan check)' $(ECO_DIR)/check_floorplan.log; exit $$status
+	grep -x 'late_kit_banned 0' $(ECO_DIR)/banned.rpt
+
 .PHONY: scan-sim scan-sim-test latency-check latency-check-test utilization-check utilization-check-test \
-	banned-check banned-check-test checks checks-test
+	banned-check banned-check-test checks checks-test xcheck-netlist checks-eco
