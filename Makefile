@@ -2,7 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: gds picture route-picture views run-summary transport
+all: gds picture route-picture views run-summary transport eco
 
 TOP = bodensee_acq
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

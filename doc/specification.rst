@@ -29,8 +29,10 @@ The value is chosen at the first synthesis as the one whose placed cell count co
    =====  ==========  =============  ===================
 
 ``LANES`` is therefore 5.
-The block then stays about a quarter under the planned 39,000 placed cells, because a lane takes about 4,300 cells against the plan's 4,500 and the other units take less than planned.
-The figure is reported as it is, and no logic is added to reach it.
+The planned size of the block is the five-lane figure of the lane-sizing run: 26,721 synthesized cells, and about 30,000 placed cells at the 12% that placement added at four lanes (repair buffers and the scan gates at the ports).
+The clock tree, hold buffers and antenna diodes come on top, so the closed layout holds about 33,000.
+The requirements' estimate of about 39,000 was made for the planned four lanes of 4,500 cells each, while a lane synthesizes to about 4,300 and the other units to less than estimated.
+No logic is added to reach it.
 
 Normal operation
 ================

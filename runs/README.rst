@@ -119,7 +119,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 0
      - 373,229
-     - eco.rst
+     - eco.rst (the first ECO, section Antennas)
    * - clean make signoff
      - 9f858f4
      - sign-off, both variants
@@ -130,3 +130,33 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 358,040
      - clean-signoff.rst
+   * - outline-1 (1.4:1)
+     - 8a76fe3
+     - GDS
+     - +0.80
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 397,735
+     - outline.rst
+   * - sign-off outline-1 base
+     - 8a76fe3
+     - sign-off
+     - +0.937
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 356,254
+     - outline.rst (SIGNOFF PASS)
+   * - sign-off outline-1 eco
+     - 8a76fe3
+     - sign-off
+     - +0.756
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 370,660
+     - eco.rst

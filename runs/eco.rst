@@ -2,20 +2,41 @@
 ECO to the late kit release
 =============================
 
-The ECO starts from the closed layout of run L (commit f9158fe, 33,593 placed cells) and moves it to the late kit release on that routed database.
-``make eco`` runs ``eco/eco.tcl`` on copies of the closed database and DEF, merges the GDS with the SRAMs as the closure does, and writes the slack report and the hand-off views at the late kit's extraction rules.
-The script took 80 s on 8 threads, and the whole target about 3 minutes.
-The sign-off run of the ECO variant took 47 minutes.
+The ECO starts from the closed layout of run ``outline-1`` (33,304 placed cells at the 1.4:1 outline) and moves it to the late kit release on that routed database.
+``make eco`` runs ``eco/eco.tcl`` on copies of the closed database and DEF, merges the GDS with the SRAMs as the closure does, and writes the slack and clock reports and the hand-off views at the late kit's extraction rules.
 
-Every one of the 2,585 banned instances was a four-input AOI/OAI cell of drive 1 (1,370 ``o22ai_1``, 854 ``a22oi_1``, 230 ``o211ai_1``, 58 ``a211oi_1``, 51 ``a31oi_1`` and 22 ``o31ai_1``), and each became the drive 2 cell of its family.
+Every one of the 2,523 banned instances was a four-input AOI/OAI cell of drive 1, and each became the drive 2 cell of its family:
+
+.. table:: Swapped cells (changes.txt of the ECO)
+
+   ===============  =========
+   Cell             Instances
+   ===============  =========
+   ``o22ai_1``      1,371
+   ``a22oi_1``      844
+   ``o211ai_1``     180
+   ``a211oi_1``     56
+   ``a31oi_1``      51
+   ``o31ai_1``      21
+   ===============  =========
+
 No delay cell and no clock buffer below drive 4 was in the layout.
-The resized cells were legalized with every other cell locked, and the 6,705 nets on their pins were routed again.
-A second round on the routed and filled layout buffered one net and resized three cells.
+The resized cells were legalized with every other cell locked, and the 6,562 nets on their pins were routed again.
+The first round met every margin, so no second round ran.
+
+Antennas
+========
+
+The first ECO (on run L) added 97 ``buf_1`` and 20 inverters whose outputs drove nothing.
+Its antenna repair after global routing and the router's own cure at the end of each detailed route had hung them on nets for their gate area.
+The ECO now routes without that cure and runs the flow's repair after detailed routing: bridges first, then the kit's diode cell, and nets left over on met4 are held to met1 to met3 and routed again.
+On this layout the rerouted nets had 27 violations, and 35 bridges on 33 nets cleared them.
+No diode and no other cell was added, and no cell in the ECO's layout has an open output.
 
 Results
 =======
 
-Closure is timed by sign-off on the installed kit and the ECO on the late kit release, both in every mode and corner with extracted wires.
+Closure is timed by sign-off on the installed kit and the ECO on the late kit release, both in every mode and corner with extracted wires (sign-off runs ``outline-1 base`` and ``outline-1 eco``).
 TNS is 0 in every column.
 
 .. table:: Closure and ECO (slack in ns)
@@ -23,56 +44,57 @@ TNS is 0 in every column.
    ==============================  ========  ========
    Figure                          Closure   ECO
    ==============================  ========  ========
-   setup, func, ss_100C_1v60       +1.018    +0.652
-   setup, func, tt_025C_1v80       +2.687    +2.615
-   setup, func, ff_n40C_1v95       +3.164    +3.120
-   setup, shift, ss_100C_1v60      +1.378    +1.061
-   setup, shift, tt_025C_1v80      +6.400    +6.228
-   setup, shift, ff_n40C_1v95      +8.444    +8.334
-   hold, ss_100C_1v60              +0.395    +0.404
-   hold, tt_025C_1v80              +0.221    +0.220
-   hold, ff_n40C_1v95              +0.108    +0.106
-   placed cells                    33,593    33,721
-   cell area (um2)                 358,040   373,229
-   banned instances                2,585     0
-   changed instances                         8.03%
-   router violations, DRC deck     0, pass   0, pass
+   setup, func, ss_100C_1v60       +0.937    +0.756
+   setup, func, tt_025C_1v80       +2.637    +2.564
+   setup, func, ff_n40C_1v95       +3.149    +3.102
+   setup, shift, ss_100C_1v60      +1.597    +1.331
+   setup, shift, tt_025C_1v80      +6.629    +6.483
+   setup, shift, ff_n40C_1v95      +8.655    +8.560
+   hold, ss_100C_1v60              +0.394    +0.405
+   hold, tt_025C_1v80              +0.197    +0.202
+   hold, ff_n40C_1v95              +0.127    +0.130
+   placed cells                    33,304    33,304
+   banned instances                2,523     0
+   changed instances                         7.58%
+   moved instances                           1,849
    ==============================  ========  ========
 
 Hold is the same in func and shift at each corner.
-The changed share counts 118 added, 0 removed and 2,589 resized cells against 33,721 placed cells, with the limit at 10%.
-The added cells are 97 ``buf_1`` and 20 inverters that the antenna repair placed as loads with an open output, and one ``buf_4`` from slew repair, and the 10 added antenna diodes are not counted.
-Of the resized cells, 1,942 were moved by legalization, and no unchanged cell moved.
+The changed share counts 0 added, 0 removed and 2,523 resized cells against 33,304 placed cells, with the limit at 10%.
+Antenna diodes count as added cells, and none was added.
+Of the resized cells, 1,849 were moved by legalization, and no unchanged cell moved.
 The count of banned instances is taken on the ECO netlist with ``flow/count_banned.py`` and the late kit's list.
 
-The closed layout at the late kit's wire capacitance already missed one limit.
-Before any change the ECO read +0.504 ns of setup at ss in func and +0.115 ns of hold at ff, and one slew over its limit:
+The late kit's wire capacitance cost the closed layout 0.19 ns of setup at ss in func before any change (+0.799 ns in the flow's final report, +0.610 ns in the script's first ECO-11 line), and the swaps another 0.16 ns.
+Closure had left +0.937 ns, so no setup repair was needed.
 
 ::
 
-    _31925_/Y                               1.49    1.53   -0.04 (VIOLATED)
-    _31925_/Y                               0.03    0.03   -0.00 (VIOLATED)
+    [INFO ECO-0011] func_ss   setup   0.610  hold   0.451  tns     0.000    (closed layout, late RC)
+    [INFO ECO-0011] func_ss   setup   0.446  hold   0.451  tns     0.000    (banned cells swapped)
+    [INFO ECO-0011] func_ss   setup   0.474  hold   0.453  tns     0.000    (round 1 routed and filled)
+    [INFO ECO-0030] changes: added 0 removed 0 resized 2523 moved 1849
 
-Sign-off report
-===============
+The script's own timing is more cautious than sign-off's by about 0.28 ns at ss in func.
 
-::
+Own checks on the ECO
+=====================
 
-    PASS  frozen       6 of 6 items passed, 763 s
-    PASS  slack        45 of 45 items passed, 548 s
-    PASS  electrical   19 of 19 items passed, 540 s
-    PASS  routing      5 of 5 items passed, 944 s
-    PASS  lvs          11 of 11 items passed, 1884 s
-    PASS  drc          3 of 3 items passed, 2827 s
-    PASS  goals        2 of 2 items passed, 0 s
-            pass changed_cells_pct: 8.0276 (at most 10)
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for bodensee_acq-eco: run once with --record, and commit it
-    SIGNOFF FAIL bodensee_acq-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+``make checks-eco`` ran on the ECO's netlist and DEF:
 
-The frozen ports, pins, pin order, outline, logic and clock tree show no change.
-The ``record`` check fails because the run table of sign-off has no row for the ECO variant yet.
-That row comes from a run with ``--record``, which has not been made.
+.. table:: Own checks on the ECO
+
+   ======================  ==================================================
+   Check                   Result
+   ======================  ==================================================
+   scan shift              8 chains, SCAN SIM PASS
+   handoff latency         8 cycles on the RTL and the ECO's netlist
+   X check                 4,400 checks, no unknown control output
+   floorplan and scan      124 checks, 0 misses
+   banned cells            0
+   ======================  ==================================================
+
+The starting utilization is not checked again, because the ECO keeps the floorplan, outline and macros.
 
 Faults on the way
 =================
@@ -97,6 +119,4 @@ The merge uses the same copy of the layer map as the closure, which puts the met
 Not run
 =======
 
-The project's scan shift simulation passes on the ECO netlist, with all eight chains shifted and no mismatch.
-The four-state simulation, the handoff latency check and the floorplan check were not run on the ECO.
 Paths into the SRAMs rest on their typical-only timing views and are estimates, as at closure.

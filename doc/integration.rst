@@ -1,0 +1,346 @@
+==============================
+Bodensee-ACQ integration notes
+==============================
+
+Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-crosslink terminal modem.
+It takes 8-bit I/Q samples from the front-end's decimator at its west edge, searches 32 code and Doppler hypotheses on each frame, and hands the best correlation peak to the tracking loops at its east edge.
+It is delivered as one flat hard block, ``bodensee_acq``, on sky130hd, implemented for 80 MHz at ss_100C_1v60 with five transform lanes.
+The outline is a rectangle of 2,561.28 x 1,836.00 um.
+It contains nine SRAM macros: eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the ring, the held spectrum and six banks) and one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the code memory), placed in a north row, a south row and, for the ring, the west end of the centre band.
+The function, ports and registers are given in the Bodensee-ACQ specification and the Bodensee-ACQ interface document.
+
+Each figure below names its source.
+Flow run ``outline-1`` is the closed layout (commit 8a76fe3), and sign-off runs ``outline-1 base`` and ``outline-1 eco`` are the sign-off command's runs of that layout and of its late-kit ECO (runs/outline.rst, runs/eco.rst).
+
+Outline and pins
+================
+
+.. table:: Outline (flow run ``outline-1``)
+
+   ============  =================================================  =====================================
+   Item          Value                                              Source
+   ============  =================================================  =====================================
+   Die           (0, 0) to (2,561.28, 1,836.00) um, 4,702,510 um2   ``DIEAREA`` of final.def
+   Core          2,541.04 x 1,814.24 um, from (10.12, 10.88) um     floorplan_size.rpt, rows of final.def
+   Aspect ratio  1.40:1, wider than tall                            floorplan_size.rpt
+   Utilization   46.0% of the core                                  floorplan_size.rpt
+   ============  =================================================  =====================================
+
+Signal pins are placed by group on three edges, and the supply pins on the west and east edges.
+
+.. table:: Pins and the span of their shapes along the edge (final.def of flow run ``outline-1``)
+
+   =============  =====  =============  ======================  =========================
+   Group          Pins   Edge           Layers                  Span (um)
+   =============  =====  =============  ======================  =========================
+   ``sample_*``   18     west           met3                    y 678.83 to 703.61
+   ``rst_n``      1      west           met3                    y 1,146.67 to 1,146.97
+   ``clk``        1      west           met3                    y 1,148.03 to 1,148.33
+   ``handoff_*``  97     east           met3                    y 511.55 to 647.85
+   ``reg_*``      77     south          met2 (54), met4 (23)    x 1,319.44 to 1,379.38
+   ``scan_*``     18     south          met2 (11), met4 (7)     x 579.91 to 636.02
+   ``VDD``        132    west and east  met5                    y 37.28 to 1,806.88
+   ``VSS``        134    west and east  met5                    y 23.68 to 1,820.48
+   =============  =====  =============  ======================  =========================
+
+The ``reg_*`` group includes ``reg_clk`` (met2, x 1,361.83) and ``reg_rst_n`` (met4, x 1,343.66).
+The sample pins sit below the ring, beside its write data face, and ``clk`` and ``rst_n`` above it.
+The handoff pins lie within the centre band, the register port pins in the channel between ``u_code`` and bank 4, and the scan pins in the channel between ``u_held`` and ``u_code``.
+A met3 pin is 0.30 um wide and reaches 0.80 um into the die, a met2 pin 0.14 um wide and 0.485 um deep, and a met4 pin 0.30 um wide and 0.80 um deep.
+
+Signals route on met1 to met4, and met5 carries power only.
+The routed final.def of flow run ``outline-1`` holds no signal wire on met5, and the routing check of sign-off run ``outline-1 base`` passes with met4 as the top layer.
+The abstract obstructs every layer from li1 to met5 over the whole outline, so the chip routes no wire across the block and reaches each signal pin at the edge on its own layer.
+
+Power hook-up
+=============
+
+The block has no ring of its own.
+Its grid is built of met1 rails on the cell rows, met4 straps of 1.6 um at a pitch of 27.14 um, and met5 straps of 1.6 um at a pitch of 27.2 um for each net.
+The met5 straps are offset by 13.6 um, so VDD and VSS alternate every 13.6 um, and they run across the whole width and over the macros, where they drop vias onto the macros' own met4 straps.
+Each met5 strap ends in a pin shape on the west edge and another on the east edge, 10 um long and as wide as the strap.
+The chip's rings must join the block at these shapes on met5, on both edges, because the block takes its supply nowhere else.
+
+.. table:: Supply pins (final.def of flow run ``outline-1``)
+
+   =====  ===========  ========  =====  ==============  ============================================
+   Net    Pin shapes   Per edge  Layer  Size (um)       Strap centres (y, um)
+   =====  ===========  ========  =====  ==============  ============================================
+   VDD    132          66        met5   10.00 x 1.60    38.08 to 1,806.08, every 27.2
+   VSS    134          67        met5   10.00 x 1.60    24.48 to 1,819.68, every 27.2
+   =====  ===========  ========  =====  ==============  ============================================
+
+The power and the static IR drop are taken at tt_025C_1v80 with the activity of the testbench's sustained workload.
+Every macro is taken at 5 mW, the assumption of the sign-off limits, on top of what its typical Liberty states.
+Both figures are estimates, because the SRAMs have typical-only models and the activity comes from a run without cell delays, which leaves out glitch power.
+
+.. table:: Power and IR drop (sign-off run ``outline-1 base``)
+
+   ==============================  ==========================  ======================================
+   Figure                          Value                       Source
+   ==============================  ==========================  ======================================
+   Power in the workload           123 mW (estimate)           ir/VDD.log, total power 1.23e-01 W
+   Cells and macros from Liberty   78.0 mW, of it 29.3 mW      power/instances.tsv
+                                   in the macros
+   Assumed macro power             45 mW (9 x 5 mW)            ``[power]`` of the sign-off limits
+   Current on each rail            about 68 mA at 1.80 V       power over the supply voltage
+                                   (estimate)
+   Worst drop, VDD                 5.27 mV, 0.29% (estimate)   ir/VDD.log
+   Worst drop, VSS                 5.24 mV, 0.29% (estimate)   ir/VSS.log
+   Average drop, VDD and VSS       3.24 mV and 3.19 mV         ir/VDD.log, ir/VSS.log
+   Limit                           3% on each rail             sign-off limits
+   ==============================  ==========================  ======================================
+
+The drop is computed with ideal supplies at the 132 VDD and 134 VSS pin shapes.
+The drop in the chip's rings and grid up to these shapes adds to it, so the chip's IR budget must hold both.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ===========  =====================  ================  ================
+   Clock        Pin                    func              shift
+   ===========  =====================  ================  ================
+   ``clk``      west, met3             12.5 ns, 80 MHz   40 ns, 25 MHz
+   ``reg_clk``  south, met2            40 ns, 25 MHz     40 ns, 25 MHz
+   ===========  =====================  ================  ================
+
+The two clocks are asynchronous to each other.
+``clk`` reaches 5,089 sinks, the 5,071 flip-flops of its domain and the 18 clock pins (``clk0`` and ``clk1``) of the nine macros, which are balanced together with the flip-flops.
+``reg_clk`` has a tree of its own to the 83 flip-flops of the register port.
+Both trees use only the clock buffers ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, which the late kit release keeps.
+The routed final.def of flow run ``outline-1`` holds 95, 228 and 354 of them on the clock nets.
+
+.. table:: Insertion delay and skew in ns (final_clocks.rpt of flow run ``outline-1``, routed, extracted with the kit's max rules at ss and min rules at ff, without derates)
+
+   ===========  ======  ======  ======  ======  ======  ===========  =========
+   Clock        Corner  Min     Mean    Max     Skew    SRAM pins,   Sink slew,
+                                                        mean         worst
+   ===========  ======  ======  ======  ======  ======  ===========  =========
+   ``clk``      ss      4.090   4.244   4.319   0.229   4.205        0.187
+   ``clk``      ff      1.481   1.539   1.568   0.087   1.521        0.083
+   ``reg_clk``  ss      0.797   0.814   0.827   0.030                0.143
+   ``reg_clk``  ff      0.297   0.306   0.313   0.016                0.066
+   ===========  ======  ======  ======  ======  ======  ===========  =========
+
+The report gives the same figures in func and in shift, because both modes use the same trees.
+The port budgets below are taken against the clock at the block's mean insertion delay.
+They hold when the chip's tree delivers the edge to the block's clock pin one mean insertion delay ahead of the neighbouring registers (4.244 ns at ss and 1.539 ns at ff for ``clk``), as for a macro with that insertion delay on its clock pin.
+The timing models start their arcs at the clock pins, so they contain this delay.
+
+Resets
+======
+
+.. list-table:: Resets (Bodensee-ACQ specification, section Clocks and resets)
+   :header-rows: 1
+   :widths: 14 12 48 26
+
+   * - Reset
+     - Minimum low
+     - What it clears
+     - Synchronizers
+   * - ``rst_n``
+     - 200 ns
+     - The ``clk`` domain, which holds the engine, the register file, the memories' control, the handoff outputs and the candidate registers.
+       Memory contents are kept.
+       A register transfer that is not yet acknowledged is cancelled and served again after the reset.
+     - two stages on ``clk`` (``u_core_reset``), and two on ``reg_clk`` for the register port (``u_bridge_reset``)
+   * - ``reg_rst_n``
+     - 320 ns
+     - The register port's handshake.
+       ``reg_ack`` falls, and a transfer in flight is done once in full or not at all.
+       The engine runs on.
+     - two stages on ``reg_clk`` (``u_port_reset``)
+
+Both resets are active low, assert asynchronously and are released through the block's own synchronizers, so the chip needs no synchronizer in front of them.
+Each can be applied alone or together with the other.
+The minimum lengths cover every clock, pipeline and handshake that each reset must clear.
+While ``rst_n`` is low, and for two ``clk`` edges after it rises, the sample and re-arm inputs are ignored.
+While either reset is low the register port accepts no request, and a request held across a reset is served after both have risen.
+While ``scan_mode`` is high the synchronizers pass the reset pins straight through, so the resets must stay high while the chains shift.
+Each reset pin is bounded to 12.5 ns to its synchronizers and has no hold check.
+
+Modes
+=====
+
+.. table:: Modes and how they are set
+
+   ======  ===========  =============  ==========  ===========  ======================
+   Mode    ``scan_en``  ``scan_mode``  ``clk``     ``reg_clk``  Constraints
+   ======  ===========  =============  ==========  ===========  ======================
+   func    0            0              12.5 ns     40 ns        constraints/func.sdc
+   shift   1            1              40 ns       40 ns        constraints/shift.sdc
+   ======  ===========  =============  ==========  ===========  ======================
+
+Each mode file sets the clocks, holds ``scan_en`` and ``scan_mode`` by case analysis and sources the shared parts (clocks.sdc, interfaces.sdc and crossings.sdc).
+The layout's own file, constraints/flow.sdc, times both modes' budgets at once without case analysis, and the hand-off SDC is written from it.
+No path from ``scan_mode`` is timed, so the chip must change it only while both clocks are stopped.
+A capture cycle (``scan_en`` low with ``scan_mode`` high) has no constraint file of its own.
+
+The budgets are external delays against the clock at the block's mean insertion delay, with a minimum of 0 ns.
+For an input they are the time that the chip takes after the edge, and for an output the time that the chip needs before the next edge.
+
+.. list-table:: Port budgets (constraints/interfaces.sdc with each mode's values)
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``sample_*`` in
+     - ``clk``
+     - 5.6 ns (45%)
+     - 18.0 ns (45%)
+   * - ``handoff_rearm`` in, the other ``handoff_*`` out
+     - ``clk``
+     - 8.1 ns (65%)
+     - 26.0 ns (65%)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 20 ns
+     - 20 ns
+   * - ``scan_in[6:0]``, ``scan_en``, ``scan_mode`` in, ``scan_out[6:0]`` out
+     - ``clk``
+     - none, gated
+     - 20 ns (50%)
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``reg_clk``
+     - none, gated
+     - 20 ns (50%)
+   * - ``rst_n``, ``reg_rst_n`` in
+     - own clock
+     - 0 ns, and 12.5 ns to the synchronizers
+     - 0 ns, and 12.5 ns to the synchronizers
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF, and the slew limit is 1.5 ns throughout.
+The uncertainty is 375 ps for setup and 50 ps for hold on both clocks in both modes.
+Cell and wire delays carry a derate of 5% (0.95 early and 1.05 late), and the SRAM timing arcs 10% (0.90 and 1.10).
+Every path between ``clk`` and ``reg_clk`` is bounded to 12.5 ns and has no hold check.
+The shared interfaces.sdc, which both mode files source, reads the sign-off command's SDC helper to find the register whose clock arrives nearest the mean.
+The hand-off SDC names that register's clock pin and needs no helper.
+
+Scan
+====
+
+Full scan uses eight chains.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 6 take ``clk`` in slices from west to east, and chain 7 takes ``reg_clk``, so no chain changes clock and none needs a lockup latch.
+Each scan port passes through a two-input AND gate with ``scan_mode``, so in func the block ignores ``scan_in`` and drives ``scan_out`` low.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` open, because the scan flip-flops, the chains and the port gates are inserted by the layout flow.
+The chains therefore exist in the netlist views and not in an RTL simulation of the chip.
+The clock gates (``sky130_fd_sc_hd__sdlclkp``) take ``scan_en`` as their test enable.
+
+.. table:: Scan chains (scan_chains.rpt of flow run ``outline-1``)
+
+   =====  ===========  ===========  ===========
+   Chain  Clock        Flip-flops   Wire (um)
+   =====  ===========  ===========  ===========
+   0      ``clk``      725          30,033
+   1      ``clk``      724          14,862
+   2      ``clk``      725          13,336
+   3      ``clk``      724          11,967
+   4      ``clk``      725          10,313
+   5      ``clk``      724          11,742
+   6      ``clk``      724          16,527
+   7      ``reg_clk``  83           1,394
+   =====  ===========  ===========  ===========
+
+The SRAM wrappers hold both chip selects inactive while ``scan_mode`` is high, so neither shift nor capture writes a macro.
+The memories are therefore not covered by scan.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the closed layout to ``build/views``, and ``make eco`` those of the late-kit ECO to ``build/eco/views``.
+Both are part of ``make signoff``.
+A set holds the files below, named after ``bodensee_acq``.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - View
+     - Closure (``build/views``)
+     - ECO (``build/eco/views``)
+   * - GDS (``.gds``)
+     - the flow's GDS, merged by the layout tool from the final DEF with the SRAM GDS and the metal fill on the kit's fill layers
+     - merged in the same way from the ECO's DEF
+   * - LEF (``.lef``)
+     - abstract written by the router from the final database, with every occupied layer obstructed over the outline
+     - the same from the ECO's database
+   * - Liberty (``_ss.lib``, ``_ff.lib``)
+     - timing models written by the router, each corner in a session that holds only that corner's libraries, from the final SDC without its ``set_driving_cell`` lines, on wires extracted with the kit's max (ss) and min (ff) rules
+     - the same on the ECO's database with the closed layout's final SDC, on wires extracted with the late kit's max and min rules
+   * - Netlist (``.v``)
+     - the final netlist, written by the router at the flow's finish step
+     - written by the router at the end of the ECO, without physical-only cells
+   * - SPEF (``_ss.spef``, ``_ff.spef``)
+     - the extraction behind the Liberty of each corner
+     - the extraction behind the Liberty of each corner
+   * - SDC (``.sdc``)
+     - the final SDC, written by the router from constraints/flow.sdc
+     - the closed layout's final SDC
+
+The ss libraries are ``sky130_fd_sc_hd__ss_100C_1v60`` and the SRAMs' slow copies, and the ff libraries ``sky130_fd_sc_hd__ff_n40C_1v95`` and their fast copies.
+The copies are the SRAMs' typical Liberty under a name for each corner, without the pin slew limits that no cell of the kit meets.
+The driving cells are left out of the models because they name the slow library and would enter every arc at the fast corner.
+Each model is written with a timing report of its corner beside it (``timing_ss.rpt``, ``timing_ff.rpt``).
+
+Estimates
+=========
+
+The SRAMs have a typical view only, which serves at both corners.
+The figures that rest on it are estimates:
+
+- the slack of every path that touches a macro, whose SRAM arcs carry a derate of 10% in place of 5%,
+- the arcs of the timing models that pass through a macro,
+- the power and the static IR drop, which also assume 5 mW for each macro,
+- the half-cycle read and transport slacks of the Bodensee-ACQ specification, section Transport.
+
+The clock insertion delays, the pin and outline figures and the scan chains do not depend on the SRAM views.
+
+Late-kit ECO
+============
+
+The kit's late release bans the smallest-drive four-input AOI and OAI cells, every delay cell but the shortest and clock buffers below drive 4, and raises the wire capacitance by 12% on met1 and met2 and by 8% on met3 and met4.
+The ECO takes it on the closed database, so the outline, the pins, the macros, the logic and the clock tree stay as they are.
+
+- Every banned instance becomes the next drive of its family that the late kit keeps.
+- Slew, capacitance and fanout are repaired, setup is repaired to a margin of 0.1 ns, and hold only at ends that miss its margin of 0.05 ns.
+- The changed cells are legalized with every other cell locked, and their nets are routed again.
+- Antennas are repaired after detailed routing with bridges and the kit's diode cell, and nets left over on met4 are routed again below it, so that no gate with an open output is added.
+- The filler cells and metal fill are put back before each round is timed.
+
+.. table:: Closure and ECO, slack in ns (sign-off runs ``outline-1 base`` and ``outline-1 eco``)
+
+   ==============================  ==========  ==========
+   Figure                          Closure     ECO
+   ==============================  ==========  ==========
+   setup, func, ss_100C_1v60       +0.937      +0.756
+   setup, func, ff_n40C_1v95       +3.149      +3.102
+   setup, shift, ss_100C_1v60      +1.597      +1.331
+   setup, shift, ff_n40C_1v95      +8.655      +8.560
+   hold, ss_100C_1v60              +0.394      +0.405
+   hold, ff_n40C_1v95              +0.127      +0.130
+   power in the workload (mW)      123         126
+   IR drop, worst rail             0.29%       0.30%
+   placed cells                    33,304      33,304
+   changed instances                           7.58%
+   moved instances                             1,849
+   banned instances                2,523       0
+   ==============================  ==========  ==========
+
+Closure is timed on the installed kit and the ECO at the late kit's wire capacitance, both by sign-off with extracted wires, and hold is the same in func and shift.
+The slacks of paths that touch a macro, the power and the IR drop are estimates.
+The changed share counts added, removed and resized cells, antenna diodes included, against the placed cells, and its limit is 10%.
+The ECO resized the 2,523 banned cells and added none, and its antenna repair used 35 bridges and no diode.
+The ECO's clock insertion delay at ss is 4.199 to 4.455 ns (skew 0.256 ns) and at ff 1.519 to 1.608 ns (skew 0.088 ns), from eco_clocks.rpt at the late kit's rules.
+
+Open items
+==========
+
+Nothing stands in signoff/pending.
+The power, the IR drop and every path through a macro rest on the SRAMs' typical-only models and are estimates.
+The block places 33,304 cells against the requirements' estimate of about 39,000, which was made for four lanes; the specification's planned size at five lanes is about 30,000 before the clock tree, hold buffers and antenna diodes.
