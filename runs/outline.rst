@@ -21,7 +21,12 @@ The die is 2,561.28 x 1,836.00 um (4,702,510 um2, against the specification's 4,
 Placement met timing at ss in func with +0.36 ns, so the arrangement was judged there and at global route, which had no overflow.
 The project's floorplan check passed 124 items on the placed layout.
 
-The placer puts the logic by its connections, without fences.
+.. image:: outline-place.png
+   :width: 600
+
+The picture, drawn by flow/picture.tcl from the placed DEF at 1,200 pixels wide (as ``make runs/layout.png`` draws the routed one), shows the placed cells in grey.
+The placer puts the logic by its connections, without fences, and gathers most of it in the middle of the band, between about x 800 and 1,800 um.
+The east quarter of the band holds almost no logic, so the handoff registers sit about 650 um from their pins.
 The median place of each unit's registers in the routed layout:
 
 .. table:: Placed units (final.def of run ``outline-1``, median of the named registers in um)
@@ -111,6 +116,14 @@ Results
    ==============  ======  ======  ========  ===  =======  ==============
 
 Setup is at ss in func and hold at ff; the area holds the macros (1,810,239 um2).
+The clock report of the routed layout counts the SRAM clock pins on the tree (review row F1):
+
+::
+
+    clock    mode   corner  sinks srams   min_ns  mean_ns   max_ns  skew_ns flops_ns srams_ns pin_slew tree_slew
+    clk      func   ss       5089    18    4.090    4.244    4.319    0.229    4.244    4.205    0.187    0.326
+    clk      func   ff       5089    18    1.481    1.539    1.568    0.087    1.539    1.521    0.083    0.143
+
 Clock insertion at ss is 4.09 to 4.32 ns with 0.229 ns of skew, and at ff 1.48 to 1.57 ns with 0.087 ns.
 The 18 SRAM clock pins are on the tree, balanced with the flip-flops.
 
@@ -132,12 +145,12 @@ Sign-off
 
 .. table:: Sign-off ``outline-1 base`` (worst slack in ns)
 
-   ======  ==============  ==============  ==============
-   Mode    ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-   ======  ==============  ==============  ==============
-   func    +0.937 / +0.394 +2.637 / +0.197 +3.149 / +0.127
-   shift   +1.597 / +0.394 +6.629 / +0.197 +8.655 / +0.127
-   ======  ==============  ==============  ==============
+   ======  ================  ================  ================
+   Mode    ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+   ======  ================  ================  ================
+   func    +0.937 / +0.394   +2.637 / +0.197   +3.149 / +0.127
+   shift   +1.597 / +0.394   +6.629 / +0.197   +8.655 / +0.127
+   ======  ================  ================  ================
 
 Each cell gives setup and hold.
 The IR drop is 0.29% on each rail (5.27 mV on VDD) at 123 mW in the workload, the die area 4,702,510 um2 against the goal of 4,710,000, and coverage 99.8% of lines and 99.6% of branches.
