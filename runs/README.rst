@@ -160,3 +160,13 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 370,660
      - eco.rst
+   * - release make signoff
+     - 91222eb
+     - sign-off, both variants
+     - +0.937
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 356,254
+     - release.rst (SIGNOFF PASS, both)
