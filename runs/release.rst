@@ -3,7 +3,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 91222eb.
-Later commits change only the run records and the README.
+Later commits change only the run records and the README files.
 
 make signoff from a clean checkout
 ==================================
@@ -46,4 +46,14 @@ Release runs
 
 ::
 
+    signoff run signoff/bodensee_acq.toml --release                  (48 minutes)
+    PASS  lock         2 of 2 items passed, 0 s
     SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/bodensee_acq.toml -D variant=eco --release   (48 minutes)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 615 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both variants pass the release bars, with nothing open.
