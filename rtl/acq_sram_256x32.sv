@@ -1,7 +1,10 @@
-module acq_sram_256x32 (
+module acq_sram_256x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        p0_select,
   input  logic        p0_write,
   input  logic [7:0]  p0_address,
@@ -20,6 +23,13 @@ module acq_sram_256x32 (
   logic        p1_select_q;
   logic [7:0]  p1_address_q;
   logic        p1_read_q;
+  logic        p0_active;
+  logic        p1_active;
+  logic        p0_last_q;
+  logic        p1_last_q;
+  logic        p0_clk;
+  logic        p1_clk;
+  logic        input_clk;
   logic [31:0] dout0;
   logic [31:0] dout1;
 
@@ -38,36 +48,100 @@ module acq_sram_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the macro ignores address and data while its select is inactive, so they load only with a select
+  acq_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (p0_select | p1_select),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     p0_write_q <= p0_write;
     p0_address_q <= p0_address;
     p0_wdata_q <= p0_wdata;
     p1_address_q <= p1_address;
   end
 
+  // port clocks
+  // The macro registers its select at the rising edge and accesses the array in the low phase, so a
+  // port's clock passes one more edge after the last selected one, which closes the access. The
+  // hold-over flop is set by reset, so the clock also runs while the core is in reset.
+  assign p0_active = p0_select_q & ~scan_mode;
+  assign p1_active = p1_select_q & ~scan_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_last_q <= 1'b1;
+      p1_last_q <= 1'b1;
+    end else begin
+      p0_last_q <= p0_active;
+      p1_last_q <= p1_active;
+    end
+  end
+
+  acq_clock_gate #(
+    .DRIVE (1)
+  ) u_port0_gate (
+    .clk         (clk),
+    .enable      (p0_active | p0_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (p0_clk)
+  );
+
+  acq_clock_gate #(
+    .DRIVE (1)
+  ) u_port1_gate (
+    .clk         (clk),
+    .enable      (p1_active | p1_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
   // the selects are held off in scan so that neither shift nor capture writes the array
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
-    .csb0   (~(p0_select_q & ~scan_mode)),
+    .clk0   (p0_clk),
+    .csb0   (~p0_active),
     .web0   (~p0_write_q),
     .wmask0 (4'b1111),
     .addr0  (p0_address_q),
     .din0   (p0_wdata_q),
     .dout0  (dout0),
-    .clk1   (clk),
-    .csb1   (~(p1_select_q & ~scan_mode)),
+    .clk1   (p1_clk),
+    .csb1   (~p1_active),
     .addr1  (p1_address_q),
     .dout1  (dout1)
   );
 
   // read data registers
-  always_ff @(posedge clk) begin
-    if (p0_read_q) begin
+  if (PORT0_READ) begin : g_port0_read
+    logic read_clk;
+
+    acq_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (p0_read_q),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       p0_rdata <= dout0;
     end
-    if (p1_read_q) begin
-      p1_rdata <= dout1;
-    end
+  end else begin : g_port0_write_only
+    assign p0_rdata = '0;
+  end
+
+  logic p1_read_clk;
+
+  acq_clock_gate u_p1_read_gate (
+    .clk         (clk),
+    .enable      (p1_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (p1_read_clk)
+  );
+
+  always_ff @(posedge p1_read_clk) begin
+    p1_rdata <= dout1;
   end
 
 endmodule

@@ -185,10 +185,13 @@ module bodensee_acq #(
     lane_bank_write_select[0] = lane_write_select[0] & ~lane_write_held[0];
   end
 
-  acq_sram_256x32 u_ring (
+  acq_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_ring (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .p0_select  (ring_write_select),
     .p0_write   (1'b1),
     .p0_address (ring_write_address),
@@ -204,10 +207,13 @@ module bodensee_acq #(
   logic [7:0]  held_read_address;
   logic [31:0] held_read_data;
 
-  acq_sram_256x32 u_held (
+  acq_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_held (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .p0_select  (lane_write_select[0] & lane_write_held[0]),
     .p0_write   (1'b1),
     .p0_address (lane_write_address[7:0]),
@@ -227,6 +233,7 @@ module bodensee_acq #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .p0_select  (code_select),
     .p0_write   (code_write),
     .p0_address (code_address),
@@ -278,10 +285,13 @@ module bodensee_acq #(
   logic [32*BANKS-1:0] bank_p1_rdata;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    acq_sram_256x32 u_bank (
+    acq_sram_256x32 #(
+      .PORT0_READ (1'b0)
+    ) u_bank (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
       .p0_select  (bank_p0_select[b]),
       .p0_write   (1'b1),
       .p0_address (bank_p0_address[8*b +: 8]),
