@@ -31,6 +31,9 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky
 # floorplan
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.4
+# The outline keeps the size of RTL freeze (cells 278,329 um2 and scan 32,245 um2 over 46%), so
+# later RTL changes move utilization, not the outline.
+export OUTLINE_CELL_AREA = 310574
 export FLOORPLAN_MARGIN = 10
 export MACRO_HALO = 20
 export MACRO_CHANNEL = 60

@@ -25,7 +25,11 @@ foreach inst [$block getInsts] {
 # core from the starting utilization and aspect ratio
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $scan_area + $sram_area) / $utilization}]
+set outline_cells [expr {$cell_area + $scan_area}]
+if {[info exists ::env(OUTLINE_CELL_AREA)]} {
+    set outline_cells $::env(OUTLINE_CELL_AREA)
+}
+set core_area [expr {($outline_cells + $sram_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set core_width [expr {$aspect * $core_height}]
 
