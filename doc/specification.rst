@@ -524,3 +524,30 @@ RTL freeze
 
 The RTL is frozen from commit aa2d27e, the last RTL change, after the first whole pass through sign-off (coverage 99.8% of lines and 99.6% of branches, 28 of 30 and 18 of 20 mutants caught).
 A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/ or the review table.
+
+Changes after freeze
+--------------------
+
+Each change after freeze gives the line of the report that asked for it.
+The power lines come from the sign-off power check of release 1.0 in the workload run at tt_025C_1v80, for the five lanes together.
+The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test enable, and each holds at least 16 flip-flops.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Change
+     - Reason (report line)
+     - Cover
+   * - Butterfly input registers ``in_data`` and ``first_data`` (64 flip-flops a lane) clocked by a gate enabled by ``request_delay[3]``, so the pre-adder holds still between butterflies
+     - ``u_butterfly``: 1,390 plain scan flip-flops, 6.89 mW
+     - Locked bench in both simulators, X check, mutants
+   * - Multiplier operands ``cosine_operand``, ``sine_operand`` and ``cosine_factor`` (50 flip-flops a lane) clocked by a gate enabled by ``request_delay[5]``, so the multipliers hold still between butterflies
+     - The multipliers between butterflies switch on every edge
+     - Locked bench in both simulators, X check, mutants
+   * - Even-cycle registers ``addend_i``, ``addend_q``, ``sine_factor``, ``real_a`` and ``real_b`` (81 flip-flops a lane) clocked by a gate enabled by ``!phase`` in place of their enables
+     - ``u_butterfly``: 485 enable flip-flops (``sedfxtp``), 2.23 mW
+     - Locked bench in both simulators, X check, mutants
+   * - Odd-cycle registers ``imag_b`` and ``cosine_held`` (31 flip-flops a lane) clocked by a gate enabled by ``phase``, and ``cosine_held`` loaded only in the odd cycles whose value the next even cycle reads
+     - ``u_butterfly``: 485 enable flip-flops (``sedfxtp``), 2.23 mW
+     - Locked bench in both simulators, X check, mutants

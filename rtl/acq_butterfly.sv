@@ -2,8 +2,11 @@
 
 module acq_butterfly (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        forward,
   input  logic        phase,
+  input  logic        input_enable,
+  input  logic        operand_enable,
   input  logic        ring_select,
   input  logic        ring_half,
   input  logic [31:0] bank_read_data,
@@ -13,6 +16,45 @@ module acq_butterfly (
   input  logic [1:0]  shift,
   output logic [31:0] result
 );
+
+  // clock groups
+  // The input and operand registers load only while a butterfly passes them, so
+  // that the pre-adder and the multipliers hold still between butterflies.
+  logic input_clk;
+  logic operand_clk;
+  logic even_clk;
+  logic odd_clk;
+  logic even_enable;
+
+  assign even_enable = !phase;
+
+  acq_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  acq_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  acq_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_enable),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  acq_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
 
   // ring sample as 128 * (i + jq)
   logic [7:0]  ring_i;
@@ -27,7 +69,7 @@ module acq_butterfly (
   logic [31:0] in_data;
   logic [31:0] first_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     in_data <= ring_select ? ring_sample : bank_read_data;
     first_data <= in_data;
   end
@@ -49,16 +91,19 @@ module acq_butterfly (
   assign second_i = {in_data[15], in_data[15:0]};
   assign second_q = {in_data[31], in_data[31:16]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (!phase) begin
       cosine_operand <= forward ? first_i - second_i : second_i;
       sine_operand <= forward ? first_q - second_q : second_q;
-      addend_i <= forward ? first_i + second_i : first_i;
-      addend_q <= forward ? first_q + second_q : first_q;
     end else begin
       cosine_operand <= sine_operand;
       sine_operand <= cosine_operand;
     end
+  end
+
+  always_ff @(posedge even_clk) begin
+    addend_i <= forward ? first_i + second_i : first_i;
+    addend_q <= forward ? first_q + second_q : first_q;
   end
 
   // twiddle operands
@@ -73,12 +118,17 @@ module acq_butterfly (
   assign negate_operand = phase ? cosine_factor : {1'b0, cosine_held};
   assign negate_enable = phase | twiddle_negate;
 
-  always_ff @(posedge clk) begin
+  // cosine_held is read only in the even cycle after it loads
+  always_ff @(posedge odd_clk) begin
     cosine_held <= twiddle;
+  end
+
+  always_ff @(posedge operand_clk) begin
     cosine_factor <= negate_enable ? 16'd0 - negate_operand : negate_operand;
-    if (!phase) begin
-      sine_factor <= twiddle;
-    end
+  end
+
+  always_ff @(posedge even_clk) begin
+    sine_factor <= twiddle;
   end
 
   // products, first register stage
@@ -153,13 +203,19 @@ module acq_butterfly (
 
   always_ff @(posedge clk) begin
     if (phase) begin
-      imag_b <= difference_result;
       result <= {forward ? addend_result : sum_result, real_a};
     end else begin
-      real_a <= forward ? addend_result : difference_result;
-      real_b <= sum_result;
       result <= {imag_b, real_b};
     end
+  end
+
+  always_ff @(posedge odd_clk) begin
+    imag_b <= difference_result;
+  end
+
+  always_ff @(posedge even_clk) begin
+    real_a <= forward ? addend_result : difference_result;
+    real_b <= sum_result;
   end
 
 endmodule

@@ -208,8 +208,11 @@ module acq_lane (
 
   acq_butterfly u_butterfly (
     .clk            (lane_clk),
+    .scan_en        (scan_en),
     .forward        (forward_mode),
     .phase          (phase),
+    .input_enable   (request_delay[3]),
+    .operand_enable (request_delay[5]),
     .ring_select    (ring_delay[3]),
     .ring_half      (half_delay[3]),
     .bank_read_data (bank_read_data),
