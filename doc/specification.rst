@@ -524,3 +524,28 @@ RTL freeze
 
 The RTL is frozen from commit aa2d27e, the last RTL change, after the first whole pass through sign-off (coverage 99.8% of lines and 99.6% of branches, 28 of 30 and 18 of 20 mutants caught).
 A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/ or the review table.
+
+Changes after freeze
+--------------------
+
+Every change below keeps the function, the cycle timing at the ports, the sweep time and the handoff latency.
+A register moved onto a clock gate of its own loses its enable, and the gate's enable is exactly the register's old load condition.
+The reasons are lines of the power report of release 1.0 (sign-off power check at tt_025C_1v80, workload run).
+
+.. table:: Changes after freeze
+
+   ================================================================================================  ===============================================================================  ===========================================================
+   Change                                                                                            Reason (report line)                                                             Cover
+   ================================================================================================  ===============================================================================  ===========================================================
+   ``u_registers`` candidate copies with valid bits (384 flops) gated by ``handoff_fire``            ``u_registers``: 413 enable flip-flops 1.63 mW, result registers written rarely  bench runs ``workload``, ``registers``, ``rearm``
+   ``u_registers`` read data (32 flops) gated by ``access | code_read_wait[3]``                      ``u_registers``: 413 enable flip-flops 1.63 mW                                   bench run ``registers``
+   ``u_registers`` Doppler configuration (16 flops) gated by a write to ``DOPPLER``                  ``u_registers``: 70 plain 0.26 mW, configuration written rarely                  bench runs ``registers``, ``workload``
+   ``u_registers`` dropped-sample count (16 flops) gated by a count or a clear                       ``u_registers``: 70 plain 0.26 mW                                                bench runs ``overrun``, ``registers``
+   ``u_registers`` sweep count (16 flops) gated by ``handoff_fire`` or a clear                       ``u_registers``: 70 plain 0.26 mW                                                bench runs ``workload``, ``registers``
+   ``u_scheduler`` service registers (16 flops) gated by ``service_select``                          ``u_scheduler``: 97 enable flip-flops 0.38 mW                                    bench runs ``workload``, ``fullscale``, FIGURE sweep_cycles
+   ``u_detect`` hypothesis values (19 flops) gated by ``start``                                      ``u_detect``: 87 enable 0.09 mW                                                  bench runs ``workload``, ``fullscale``
+   ``u_detect`` late neighbour (24 flops) gated by ``in_flight[5] & late_due``                       ``u_detect``: 87 enable 0.09 mW                                                  bench runs ``workload``, ``fullscale``
+   ``u_handoff`` output registers (95 flops) gated by ``handoff_fire``, reset unchanged              ``u_handoff``: 99 plain 0.37 mW                                                  bench runs ``workload``, ``rearm``, ``reset_core``, X check
+   ``u_register_port`` captured request (41 flops) gated by ``accept`` on ``reg_clk``                ``u_register_port``: 41 enable 0.05 mW                                           bench runs ``registers``, ``reset_port``
+   ``u_switch`` returns read data only to an owning lane, and to detect while no lane owns the bank  the switch's multiplexers switch when no client reads                            bench runs ``workload``, ``fullscale``
+   ================================================================================================  ===============================================================================  ===========================================================

@@ -62,16 +62,21 @@ module acq_bank_switch #(
   end
 
   // read data return
+  // a lane that owns no bank, and detect while a lane owns the service bank, get 0, so
+  // that their inputs stay still while another client reads the bank
   always_comb begin
     lane_read_data = '0;
     detect_read_data = '0;
     for (int b = 0; b < BANKS; b++) begin
+      logic lane_owned;
+      lane_owned = 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        if (lane_bank[3*k +: 3] == 3'(b)) begin
+        if (lane_owns[k] & (lane_bank[3*k +: 3] == 3'(b))) begin
+          lane_owned = 1'b1;
           lane_read_data[32*k +: 32] = bank_p1_rdata[32*b +: 32];
         end
       end
-      if (service_bank == 3'(b)) begin
+      if ((service_bank == 3'(b)) & ~lane_owned) begin
         detect_read_data = bank_p1_rdata[32*b +: 32];
       end
     end

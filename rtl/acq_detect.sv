@@ -65,12 +65,22 @@ module acq_detect (
       frame_hold <= sweep_frame;
       forward_exponent <= sweep_exponent;
     end
-    if (start) begin
-      hypothesis_hold <= hypothesis;
-      doppler_hold <= doppler;
-      inverse_exponent <= exponent;
-      last_hold <= last;
-    end
+  end
+
+  logic hypothesis_clk;
+
+  acq_clock_gate u_hypothesis_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hypothesis_clk)
+  );
+
+  always_ff @(posedge hypothesis_clk) begin
+    hypothesis_hold <= hypothesis;
+    doppler_hold <= doppler;
+    inverse_exponent <= exponent;
+    last_hold <= last;
   end
 
   // read requests, lags 0 to 128
@@ -178,9 +188,19 @@ module acq_detect (
       best_lag <= lag[6:0];
       best_early <= (lag == 8'd0) ? 24'd0 : previous;
     end
-    if (in_flight[5] & late_due) begin
-      best_late <= magnitude[29:6];
-    end
+  end
+
+  logic late_clk;
+
+  acq_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (in_flight[5] & late_due),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    best_late <= magnitude[29:6];
   end
 
   // lags arrive in consecutive cycles, so these two need no enable

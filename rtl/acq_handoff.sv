@@ -1,6 +1,7 @@
 module acq_handoff (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        handoff_rearm,
   output logic        flush,
@@ -45,6 +46,22 @@ module acq_handoff (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_valid <= 1'b0;
+    end else begin
+      handoff_valid <= handoff_fire;
+    end
+  end
+
+  logic handoff_clk;
+
+  acq_clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (handoff_fire),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
       handoff_code_phase <= '0;
       handoff_doppler <= '0;
       handoff_early <= '0;
@@ -52,15 +69,12 @@ module acq_handoff (
       handoff_late <= '0;
       handoff_exponent <= '0;
     end else begin
-      handoff_valid <= handoff_fire;
-      if (handoff_fire) begin
-        handoff_code_phase <= best_code_phase;
-        handoff_doppler <= best_doppler;
-        handoff_early <= best_early;
-        handoff_prompt <= best_prompt;
-        handoff_late <= best_late;
-        handoff_exponent <= best_exponent;
-      end
+      handoff_code_phase <= best_code_phase;
+      handoff_doppler <= best_doppler;
+      handoff_early <= best_early;
+      handoff_prompt <= best_prompt;
+      handoff_late <= best_late;
+      handoff_exponent <= best_exponent;
     end
   end
 

@@ -2,6 +2,7 @@ module acq_register_port (
   input  logic        reg_clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -74,12 +75,19 @@ module acq_register_port (
   end
 
   // captured request, held for the core
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      write <= reg_write;
-      address <= reg_addr;
-      wdata <= reg_wdata;
-    end
+  logic request_clk;
+
+  acq_clock_gate u_request_gate (
+    .clk         (reg_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write <= reg_write;
+    address <= reg_addr;
+    wdata <= reg_wdata;
   end
 
 endmodule

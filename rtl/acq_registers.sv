@@ -3,6 +3,7 @@ module acq_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        write,
   input  logic [7:0]  address,
@@ -143,12 +144,22 @@ module acq_registers #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      rdata <= write ? wdata : read_value;
-    end
+  // read data
+  // access is low while a code read waits, so the two loads never meet
+  logic rdata_clk;
+
+  acq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access | code_read_wait[3]),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (code_read_wait[3]) begin
       rdata <= code_rdata;
+    end else begin
+      rdata <= write ? wdata : read_value;
     end
   end
 
@@ -156,16 +167,10 @@ module acq_registers #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      doppler_base <= '0;
-      doppler_step <= '0;
       code_address <= '0;
     end else begin
       if (write_enable & (address == CONTROL)) begin
         enable <= wdata[0];
-      end
-      if (write_enable & (address == DOPPLER)) begin
-        doppler_base <= wdata[7:0];
-        doppler_step <= wdata[15:8];
       end
       if (write_enable & (address == CODE_ADDR)) begin
         code_address <= wdata[8:0];
@@ -176,13 +181,31 @@ module acq_registers #(
     end
   end
 
-  // status flags and counters
+  // doppler configuration
+  logic doppler_clk;
+
+  acq_clock_gate u_doppler_gate (
+    .clk         (clk),
+    .enable      (write_enable & (address == DOPPLER)),
+    .test_enable (scan_en),
+    .gated_clk   (doppler_clk)
+  );
+
+  always_ff @(posedge doppler_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doppler_base <= '0;
+      doppler_step <= '0;
+    end else begin
+      doppler_base <= wdata[7:0];
+      doppler_step <= wdata[15:8];
+    end
+  end
+
+  // status flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun <= 1'b0;
       config_error <= 1'b0;
-      dropped_count <= '0;
-      sweep_count <= '0;
     end else begin
       if (write_enable & (address == STATUS) & wdata[2]) begin
         overrun <= 1'b0;
@@ -196,41 +219,79 @@ module acq_registers #(
       if (access & refused) begin
         config_error <= 1'b1;
       end
-      if (dropped & ~(&dropped_count)) begin
-        dropped_count <= dropped_count + 16'd1;
-      end
-      if (write_enable & (address == DROPPED)) begin
-        dropped_count <= '0;
-      end
-      if (handoff_fire) begin
-        sweep_count <= sweep_count + 16'd1;
-      end
-      if (write_enable & (address == SWEEPS)) begin
-        sweep_count <= '0;
-      end
+    end
+  end
+
+  // counters
+  logic dropped_clear;
+  logic sweeps_clear;
+  logic dropped_clk;
+  logic sweeps_clk;
+
+  assign dropped_clear = write_enable & (address == DROPPED);
+  assign sweeps_clear = write_enable & (address == SWEEPS);
+
+  acq_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      ((dropped & ~(&dropped_count)) | dropped_clear),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  acq_clock_gate u_sweeps_gate (
+    .clk         (clk),
+    .enable      (handoff_fire | sweeps_clear),
+    .test_enable (scan_en),
+    .gated_clk   (sweeps_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else if (dropped_clear) begin
+      dropped_count <= '0;
+    end else begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge sweeps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (sweeps_clear) begin
+      sweep_count <= '0;
+    end else begin
+      sweep_count <= sweep_count + 16'd1;
     end
   end
 
   // candidate registers
   // only the valid bits are reset, the read multiplexer masks the rest
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic candidate_clk;
+
+  acq_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (handoff_fire),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       saved_valid <= '0;
-    end else if (handoff_fire) begin
+    end else begin
       saved_valid <= cand_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff_fire) begin
-      for (int k = 0; k < 4; k++) begin
-        saved_code_phase[k] <= cand_code_phase[9*k +: 9];
-        saved_doppler[k] <= cand_doppler[8*k +: 8];
-        saved_exponent[k] <= cand_exponent[6*k +: 6];
-        saved_early[k] <= cand_early[24*k +: 24];
-        saved_prompt[k] <= cand_prompt[24*k +: 24];
-        saved_late[k] <= cand_late[24*k +: 24];
-      end
+  always_ff @(posedge candidate_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      saved_code_phase[k] <= cand_code_phase[9*k +: 9];
+      saved_doppler[k] <= cand_doppler[8*k +: 8];
+      saved_exponent[k] <= cand_exponent[6*k +: 6];
+      saved_early[k] <= cand_early[24*k +: 24];
+      saved_prompt[k] <= cand_prompt[24*k +: 24];
+      saved_late[k] <= cand_late[24*k +: 24];
     end
   end
 

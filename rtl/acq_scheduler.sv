@@ -4,6 +4,7 @@ module acq_scheduler #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               flush,
   input  logic               enable,
   input  logic [7:0]         doppler_base,
@@ -349,15 +350,25 @@ module acq_scheduler #(
 
   assign step_times_index = ({8{detect_hypothesis[0]}} & doppler_step) + ({8{detect_hypothesis[1]}} & {doppler_step[6:0], 1'b0}) + ({8{detect_hypothesis[2]}} & {doppler_step[5:0], 2'b0});
 
+  logic service_clk;
+
+  acq_clock_gate u_service_gate (
+    .clk         (clk),
+    .enable      (service_select),
+    .test_enable (scan_en),
+    .gated_clk   (service_clk)
+  );
+
+  always_ff @(posedge service_clk) begin
+    service_bank <= select_bank;
+    service_fill <= fill_remaining;
+    service_detect <= done_found;
+    detect_hypothesis <= done_hypothesis;
+    detect_exponent <= done_exponent;
+    detect_last <= detect_count == 5'd31;
+  end
+
   always_ff @(posedge clk) begin
-    if (service_select) begin
-      service_bank <= select_bank;
-      service_fill <= fill_remaining;
-      service_detect <= done_found;
-      detect_hypothesis <= done_hypothesis;
-      detect_exponent <= done_exponent;
-      detect_last <= detect_count == 5'd31;
-    end
     if (service_launch) begin
       detect_doppler <= doppler_base + step_times_index;
     end
