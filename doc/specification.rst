@@ -529,8 +529,9 @@ Changes after freeze
 --------------------
 
 Each change after freeze gives the line of the report that asked for it.
-The power lines come from the sign-off power check of release 1.0 in the workload run at tt_025C_1v80, for the five lanes together.
-The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test enable, and each holds at least 16 flip-flops.
+The power lines come from the sign-off power check of release 1.0 in the workload run at tt_025C_1v80 (lanes and banks counted together).
+Every change keeps the function, the cycle timing at the ports, the sweep time and the handoff latency.
+The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test enable, and a register moved under a gate loses its enable, which the gate's enable replaces exactly.
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -539,6 +540,12 @@ The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test ena
    * - Change
      - Reason (report line)
      - Cover
+   * - A clock gate (``sdlclkp_1``) for each SRAM port in its wrapper, enabled by the port's select at the macro pins or by the select of the edge before, and set open by the core reset
+     - SRAM macros: 29.3 mW from their Liberty, which charges every ``clk0`` and ``clk1`` edge the same energy, selected or not
+     - Port clock check in every bench run (``tb/acq_sram_port_check.sv``) and its failure test
+   * - SRAM wrapper address, data and write registers gated by either port's select, and read data gated by the read
+     - ``g_bank[*].u_bank``: 312 plain flip-flops 1.45 mW, 192 enable flip-flops 1.25 mW
+     - Locked bench in both simulators, X check, mutants
    * - Butterfly input registers ``in_data`` and ``first_data`` (64 flip-flops a lane) clocked by a gate enabled by ``request_delay[3]``, so the pre-adder holds still between butterflies
      - ``u_butterfly``: 1,390 plain scan flip-flops, 6.89 mW
      - Locked bench in both simulators, X check, mutants
@@ -551,3 +558,36 @@ The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test ena
    * - Odd-cycle registers ``imag_b`` and ``cosine_held`` (31 flip-flops a lane) clocked by a gate enabled by ``phase``, and ``cosine_held`` loaded only in the odd cycles whose value the next even cycle reads
      - ``u_butterfly``: 485 enable flip-flops (``sedfxtp``), 2.23 mW
      - Locked bench in both simulators, X check, mutants
+   * - ``u_registers`` candidate copies with valid bits (384 flops) gated by ``handoff_fire``
+     - ``u_registers``: 413 enable flip-flops 1.63 mW, result registers written rarely
+     - bench runs ``workload``, ``registers``, ``rearm``
+   * - ``u_registers`` read data (32 flops) gated by ``access | code_read_wait[3]``
+     - ``u_registers``: 413 enable flip-flops 1.63 mW
+     - bench run ``registers``
+   * - ``u_registers`` Doppler configuration (16 flops) gated by a write to ``DOPPLER``
+     - ``u_registers``: 70 plain 0.26 mW, configuration written rarely
+     - bench runs ``registers``, ``workload``
+   * - ``u_registers`` dropped-sample count (16 flops) gated by a count or a clear
+     - ``u_registers``: 70 plain 0.26 mW
+     - bench runs ``overrun``, ``registers``
+   * - ``u_registers`` sweep count (16 flops) gated by ``handoff_fire`` or a clear
+     - ``u_registers``: 70 plain 0.26 mW
+     - bench runs ``workload``, ``registers``
+   * - ``u_scheduler`` service registers (16 flops) gated by ``service_select``
+     - ``u_scheduler``: 97 enable flip-flops 0.38 mW
+     - bench runs ``workload``, ``fullscale``, FIGURE sweep_cycles
+   * - ``u_detect`` hypothesis values (19 flops) gated by ``start``
+     - ``u_detect``: 87 enable 0.09 mW
+     - bench runs ``workload``, ``fullscale``
+   * - ``u_detect`` late neighbour (24 flops) gated by ``in_flight[5] & late_due``
+     - ``u_detect``: 87 enable 0.09 mW
+     - bench runs ``workload``, ``fullscale``
+   * - ``u_handoff`` output registers (95 flops) gated by ``handoff_fire``, reset unchanged
+     - ``u_handoff``: 99 plain 0.37 mW
+     - bench runs ``workload``, ``rearm``, ``reset_core``, X check
+   * - ``u_register_port`` captured request (41 flops) gated by ``accept`` on ``reg_clk``
+     - ``u_register_port``: 41 enable 0.05 mW
+     - bench runs ``registers``, ``reset_port``
+   * - ``u_switch`` returns read data only to an owning lane, and to detect while no lane owns the bank
+     - the switch's multiplexers switch when no client reads
+     - bench runs ``workload``, ``fullscale``

@@ -82,6 +82,7 @@ module bodensee_acq #(
     .reg_clk    (reg_clk),
     .rst_n      (port_rst_n),
     .core_rst_n (bridge_rst_n),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -111,6 +112,7 @@ module bodensee_acq #(
   acq_handoff u_handoff (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .handoff_rearm      (handoff_rearm),
     .flush              (flush),
@@ -249,6 +251,7 @@ module bodensee_acq #(
   ) u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .request         (request),
     .write           (request_write),
     .address         (request_address),
@@ -344,6 +347,7 @@ module bodensee_acq #(
   ) u_scheduler (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .flush                 (flush),
     .enable                (enable),
     .doppler_base          (doppler_base),
