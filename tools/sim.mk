@@ -2,11 +2,12 @@
 # needs RTL_FILES, BUILD, PDK_ROOT, SRAM_DIR and SRAMS from the top Makefile
 
 BENCH_TOP = bodensee_acq_tb
-BENCH_FILES = tb/bodensee_acq_checks.sv tb/bodensee_acq_tb.sv
+BENCH_FILES = tb/bodensee_acq_checks.sv tb/bodensee_acq_tb.sv tb/acq_sram_port_check.sv
 BENCH_RUNS = workload registers reset_core reset_port rearm overrun fullscale short
 BENCH_PERIOD = +period_ns=12.5
 BENCH_DIR = $(BUILD)/tb
 BENCH_SEED ?= 1
+SIM_THREADS = 4
 
 CELL_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
@@ -30,6 +31,8 @@ $(BENCH_DIR)/xcheck.f: $(BENCH_DIR)/rtl.f tb/xcheck_tb.sv
 	cat $< > $@
 	echo tb/xcheck_tb.sv >> $@
 
+# a run passes when the last line before the $finish report is BENCH PASS, and a $error anywhere
+# fails it, because the SRAM port check prints its total and any late error from final blocks
 # two-state runs, as sign-off builds them
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/bench.f
 	verilator --binary --timing -Wno-fatal -j 4 --top $(BENCH_TOP) -f $< -Mdir $(BENCH_DIR)/obj -o bench \
@@ -41,8 +44,8 @@ bench: $(BENCH_DIR)/obj/bench
 		start=$$(date +%s.%N); \
 		$< +test=$$run +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+		last=$$(sed '/^- .*: Verilog \$$finish/,$$d' $(BENCH_DIR)/$$run.log | grep -v '^- ' | tail -1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $(BENCH_DIR)/$$run.log; then \
 			printf '%-12s pass %6.2f s\n' $$run $$seconds; \
 		else \
 			printf '%-12s FAIL %6.2f s, see %s\n' $$run $$seconds $(BENCH_DIR)/$$run.log; failed=1; \
@@ -54,7 +57,8 @@ bench: $(BENCH_DIR)/obj/bench
 bench-four-state: $(BENCH_DIR)/bench.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-		poppy sim -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) +test=$$run $(BENCH_PERIOD) \
+		poppy sim -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
+			--build-threads $(SIM_THREADS) +test=$$run $(BENCH_PERIOD) \
 			> $(BENCH_DIR)/poppy_$$run.log 2>&1 || failed=1; \
 		grep -qx 'BENCH PASS' $(BENCH_DIR)/poppy_$$run.log && echo "$$run: pass" || { echo "$$run: FAIL"; failed=1; }; \
 	done; \
@@ -75,4 +79,47 @@ xcheck-selftest: $(BENCH_DIR)/xcheck.f
 	! poppy sim -f $(BENCH_DIR)/xbad.f --top xcheck_tb --seed $(BENCH_SEED) > $(BENCH_DIR)/xbad.log 2>&1
 	grep 'XCHECK FAIL' $(BENCH_DIR)/xbad.log
 
-.PHONY: bench bench-four-state xcheck xcheck-selftest
+# The SRAM port clock check must fail on copies of the RTL whose port gate enable has lost its
+# hold-over term, whose hold-over flops are cleared by reset, or which is stuck open, and its count
+# on a copy whose selects never reach the macros. The unchanged RTL must pass the same runs.
+PORT_CHECK_DIR = $(BENCH_DIR)/port_check
+PORT_STOPPED = clock stopped after a selected edge
+PORT_EXTRA = clock passed an edge with the select inactive
+PORT_NONE = no selected port edge in this run
+PORT_WRAPPERS = acq_sram_256x32.sv acq_sram_512x32.sv
+
+define port_good
+	poppy sim -f $< --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
+		--build-threads $(SIM_THREADS) +test=$(1) $(BENCH_PERIOD) > $(PORT_CHECK_DIR)/good_$(1).log 2>&1
+	grep -qx 'BENCH PASS' $(PORT_CHECK_DIR)/good_$(1).log
+	grep -E 'SRAM port check: 9 macros, [1-9][0-9]* selected edges, .* 0 failures' $(PORT_CHECK_DIR)/good_$(1).log
+endef
+
+# name, sed expression, run, expected message, message that must not appear, wrappers to change
+define port_mutant
+	mkdir -p $(PORT_CHECK_DIR)/$(1)
+	cp $(RTL_FILES) $(PORT_CHECK_DIR)/$(1)/
+	for file in $(or $(6),acq_sram_256x32.sv); do \
+		sed -i "$(2)" $(PORT_CHECK_DIR)/$(1)/$$file && ! cmp -s rtl/$$file $(PORT_CHECK_DIR)/$(1)/$$file || exit 1; \
+	done
+	sed 's#^rtl/#$(PORT_CHECK_DIR)/$(1)/#' $< > $(PORT_CHECK_DIR)/$(1).f
+	! poppy sim -f $(PORT_CHECK_DIR)/$(1).f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
+		--build-threads $(SIM_THREADS) +test=$(3) $(BENCH_PERIOD) > $(PORT_CHECK_DIR)/$(1).log 2>&1
+	grep -m 1 -A 1 '$(4)' $(PORT_CHECK_DIR)/$(1).log
+	! grep -q '$(5)' $(PORT_CHECK_DIR)/$(1).log
+	grep 'SRAM port check:' $(PORT_CHECK_DIR)/$(1).log
+endef
+
+port-check-test: $(BENCH_DIR)/bench.f
+	rm -rf $(PORT_CHECK_DIR)
+	mkdir -p $(PORT_CHECK_DIR)
+	$(call port_good,workload)
+	$(call port_good,reset_core)
+	$(call port_good,registers)
+	$(call port_mutant,no_hold,s/(p1_active | p1_last_q)/(p1_active)/,workload,$(PORT_STOPPED),$(PORT_EXTRA))
+	$(call port_mutant,reset_closed,s/_last_q <= 1'b1;/_last_q <= 1'b0;/,reset_core,$(PORT_STOPPED),$(PORT_EXTRA))
+	$(call port_mutant,always_open,s/(p0_active | p0_last_q)/(1'b1)/,registers,$(PORT_EXTRA),$(PORT_STOPPED))
+	$(call port_mutant,never_selected,s/(~p\([01]\)_active)/(1'b1)/,registers,$(PORT_NONE),$(PORT_STOPPED),$(PORT_WRAPPERS))
+	@echo 'PORT CHECK TEST PASS'
+
+.PHONY: bench bench-four-state xcheck xcheck-selftest port-check-test
