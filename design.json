@@ -48,7 +48,8 @@
     "top": "bodensee_acq_tb",
     "files": [
       "tb/bodensee_acq_checks.sv",
-      "tb/bodensee_acq_tb.sv"
+      "tb/bodensee_acq_tb.sv",
+      "tb/acq_sram_port_check.sv"
     ],
     "inc": [],
     "data": [
