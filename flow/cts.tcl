@@ -5,14 +5,54 @@ source $::env(FLOW_HOOKS)/common.tcl
 source $::env(FLOW_HOOKS)/padding.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# clock gates at the root of their branches
-# Each gate is moved to the centre of the flip-flops that it clocks, so that its branch spreads
-# evenly from it and the gate, not a buffer ahead of it, is where the branch leaves the trunk.
-set gates [clock_gates]
-foreach gate $gates {
+# clock wires on the layers they route on
+set_wire_rc -clock -layers "$::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
+
+# sram port gates
+# A gate whose GCLK drives only a macro clock pin is placed beside that pin, just outside the macro
+# face that carries it, and kept out of the centring below. Centred, it lands on the far face.
+set port_gates {}
+foreach gate [clock_gates] {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set pin [lindex $loads 0]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set macro [[$pin getInst] getBBox]
+    set master [$gate getMaster]
+    set gap [dbu 2]
+    if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
+        set y [expr {[$macro yMin] - $gap - [$master getHeight]}]
+    } else {
+        set y [expr {[$macro yMax] + $gap}]
+    }
+    $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    lappend port_gates $gate
+}
+if {[llength $port_gates]} {
+    utl::info FLW 971 "[llength $port_gates] SRAM port clock gates placed beside their clock pins"
+} else {
+    utl::info FLW 972 "no SRAM port clock gate found, none placed at a macro pin"
+}
+
+# other clock gates at the root of their branches
+# Each is moved to the centre of the flip-flops that it clocks, so that its branch spreads evenly
+# from it and the gate, not a buffer ahead of it, is where the branch leaves the trunk.
+set gates {}
+foreach gate [clock_gates] {
+    if {$gate in $port_gates} {
+        continue
+    }
     lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y
     set master [$gate getMaster]
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    lappend gates $gate
 }
 detailed_placement
 utl::info FLW 970 "[llength $gates] clock gates placed at the centres of their branches"
@@ -24,10 +64,14 @@ set clock_buffers $::env(CTS_BUF_LIST)
 unset_dont_use $clock_buffers
 clock_tree_synthesis \
     -buf_list $clock_buffers \
-    -root_buf [lindex $clock_buffers end] \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUF_LIST) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -no_inverters \
     -no_gate_clones \
     -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 set_dont_use $clock_buffers
 
 set_propagated_clock [all_clocks]
