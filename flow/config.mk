@@ -72,12 +72,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 # The skew that the tree may spend on data paths is bounded, so that all sinks stay balanced.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.15
-# Drive 16 at the root only. Leaves drive at most 8 sinks within 60 um, so a clkbuf_4 or clkbuf_8
+# Drive 16 at the root only. Leaves drive at most 8 sinks within 120 um, so a clkbuf_4 or clkbuf_8
 # carries each of them, where the 1.0 tree hung up to 64 sinks on clkbuf_16.
 export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 120
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.15
 
