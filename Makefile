@@ -211,7 +211,8 @@ gds: $(FLOW_DIR)/$(TOP).gds
 # skew and insertion delay of both clocks, and the worst slacks, each mode and corner in a session
 # of its own
 define clock_report
-	rm -f $(2) $(2:clocks.rpt=slack.rpt)
+	rm -f $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt)
+	printf '%-6s %-28s %-5s %8s %8s %8s %-28s %8s\n' corner macro pin arrival slew skew driver dist_um > $(2:.rpt=_srams.rpt)
 	printf '%-8s %-6s %-6s %6s %5s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks srams \
 		min_ns mean_ns max_ns skew_ns flops_ns srams_ns pin_slew tree_slew > $(2)
 	printf '%-6s %-6s %8s %8s\n' mode corner setup hold > $(2:clocks.rpt=slack.rpt)
@@ -225,7 +226,7 @@ define clock_report
 				|| { tail -5 $(2:.rpt=_$${mode}_$${corner}.log); exit 1; }; \
 		done; \
 	done
-	cat $(2) $(2:clocks.rpt=slack.rpt)
+	cat $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt)
 endef
 
 $(FLOW_DIR)/cts_clocks.rpt: $(FLOW_DIR)/cts.def scripts/clock_report.tcl

@@ -4,6 +4,7 @@
     "rtl/acq_sync.sv",
     "rtl/acq_reset_sync.sv",
     "rtl/acq_clock_gate.sv",
+    "rtl/acq_sram_port_check.sv",
     "rtl/acq_sram_256x32.sv",
     "rtl/acq_sram_512x32.sv",
     "rtl/acq_twiddle.sv",
@@ -48,8 +49,7 @@
     "top": "bodensee_acq_tb",
     "files": [
       "tb/bodensee_acq_checks.sv",
-      "tb/bodensee_acq_tb.sv",
-      "tb/acq_sram_port_check.sv"
+      "tb/bodensee_acq_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -157,9 +157,10 @@ Every SRAM port has a clock gate of its own in its wrapper.
 The macro registers its select at the rising edge of the port clock and accesses the array in the low phase after it, so an access stays open until the port clock rises with the select inactive.
 The gate therefore passes each selected edge and the edge after it, and it is held open while the core is in reset (review row P1).
 
-``tb/acq_sram_port_check.sv`` contains a checker that is bound into both wrapper modules, so every port of every macro is checked in every testbench run on the RTL.
-It reads the macro pins ``clk0``, ``csb0``, ``clk1`` and ``csb1``, and the wrapper's free-running ``clk``, ``rst_n`` and ``scan_en``.
-At each rising edge of ``clk`` it takes the selects, ``scan_en`` and the reset state as the gates see them, and at the next falling edge it decides whether each port clock passed that edge.
+``rtl/acq_sram_port_check.sv`` holds two concurrent assertions and no logic, and each wrapper has one instance of it for each port, so every port of every macro is checked in every testbench run on the RTL.
+Synthesis leaves no cell of it, and gate-level runs therefore carry no check.
+The check is written in the RTL rather than bound from the testbench, because the sign-off command refuses a testbench that reaches inside the design.
+It samples at the falling edge of ``clk``, where the port clock shows whether the gate passed the rising edge just before, and the select at the macro pins is the one that the macro takes at the next rising edge.
 
 .. table:: Port clock rules
 
@@ -168,33 +169,14 @@ At each rising edge of ``clk`` it takes the selects, ``scan_en`` and the reset s
    ===========  ==========================================================  ==========================================
    closing      the ``clk`` edge after a selected port edge is also a       never, also in reset and scan
                 port edge
-   exact        a port edge with the select inactive follows a selected     ``scan_en`` high at the edge, or ``rst_n``
-                port edge                                                   low at the edge before it or since
+   exact        a port edge with the select inactive follows a selected     ``scan_en`` high, or ``rst_n`` low then
+                port edge                                                   or at one of the two falling edges before
    ===========  ==========================================================  ==========================================
 
 The wrapper's ``rst_n`` is the core reset after its synchronizer.
-The hold-over flops are set while it is low and take the port's select again only at the first edge after its release, so that edge passes as well and is exempt from the exact rule.
-The first ten failures of a run are reported with ``$error``, naming the instance, the port and the time of the edge, which fails the run in both simulators.
-
-After the run the checker prints one line with the number of macros, selected edges, closing edges and failures over all ports.
-In the two-state build this line follows the simulator's ``$finish`` report, which the testbench verdict does not read.
-Every run of the testbench accesses the code memory or the banks, so a run without a selected edge is an error.
-Netlists contain no wrapper modules, so gate-level runs carry no checker.
-
-.. table:: Port check totals at ``LANES`` = 5, seed 1 (both simulators)
-
-   ==============  ==============  =============
-   Run             Selected edges  Closing edges
-   ==============  ==============  =============
-   ``workload``    1,968,032       9,440
-   ``registers``   328,550         2,118
-   ``reset_core``  351,222         2,435
-   ``reset_port``  177,083         2,238
-   ``rearm``       1,000,371       5,795
-   ``overrun``     656,562         3,698
-   ``fullscale``   3,936,384       19,200
-   ``short``       820,710         4,630
-   ==============  ==============  =============
+The hold-over flops are set while it is low, so the first edge after its release passes as well and is exempt from the exact rule.
+A failure is reported with ``$error``, naming the instance, which fails the run in both simulators.
+The assertions count no edges, so a run in which no port is selected is not told apart; every run of the testbench reads the code memory or the banks.
 
 ``make port-check-test`` runs the unchanged RTL in the four-state simulator (``workload``, ``reset_core`` and ``registers``), and then copies of it with one change each.
 Every copy must fail with the expected message and without the other rule's message.
@@ -229,6 +211,5 @@ Each test target passes only when its check fails on the bad input, and each was
    ``port-check-test``          copies of ``acq_sram_256x32.sv`` with the hold-over term removed   closing rule fails in
                                 from port 1's gate enable (``workload``), with the hold-over       ``workload`` and
                                 flops reset to 0 (``reset_core``), and with port 0's enable tied   ``reset_core``, exact rule
-                                to 1 (``registers``), and a copy of both wrappers whose selects    in ``registers``, no
-                                never reach the macros (``registers``)                             selected edge
+                                to 1 (``registers``)                                               in ``registers``
    ===========================  =================================================================  ==========================

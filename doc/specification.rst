@@ -542,7 +542,7 @@ The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test ena
      - Cover
    * - A clock gate (``sdlclkp_1``) for each SRAM port in its wrapper, enabled by the port's select at the macro pins or by the select of the edge before, and set open by the core reset
      - SRAM macros: 29.3 mW from their Liberty, which charges every ``clk0`` and ``clk1`` edge the same energy, selected or not
-     - Port clock check in every bench run (``tb/acq_sram_port_check.sv``) and its failure test
+     - Port clock assertions in every bench run on the RTL (``rtl/acq_sram_port_check.sv``) and ``make port-check-test``
    * - SRAM wrapper address, data and write registers gated by either port's select, and read data gated by the read
      - ``g_bank[*].u_bank``: 312 plain flip-flops 1.45 mW, 192 enable flip-flops 1.25 mW
      - Locked bench in both simulators, X check, mutants

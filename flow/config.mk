@@ -59,8 +59,9 @@ export IO_PLACER_V = met2 met4
 
 # placement
 # A site of padding on either side spreads the pins of the bank switch, where global routing
-# otherwise overflowed by a track on a few gcell edges.
-export PLACE_DENSITY = 0.60
+# otherwise overflowed by a track on a few gcell edges. With the switch's owner terms of release 1.1
+# its cluster reached 111% of the routing that fits, so the target density is lowered as well.
+export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl

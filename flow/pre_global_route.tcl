@@ -5,6 +5,6 @@ source $::env(FLOW_HOOKS)/padding.tcl
 # few gcell edges a track short. The placer must not see these values, or it inflates the cells, so
 # they are set only here.
 set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met2 0.05
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.05

@@ -113,6 +113,23 @@ module acq_sram_512x32 #(
     .dout1  (dout1)
   );
 
+  // port clock checks for simulation
+  acq_sram_port_check u_port0_check (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .port_clk (p0_clk),
+    .select_n (~p0_active)
+  );
+
+  acq_sram_port_check u_port1_check (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .port_clk (p1_clk),
+    .select_n (~p1_active)
+  );
+
   // read data registers
   if (PORT0_READ) begin : g_port0_read
     logic read_clk;

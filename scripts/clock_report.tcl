@@ -82,3 +82,48 @@ foreach clock {clk reg_clk} {
         [mean $flops] $sram_mean [tcl::mathfunc::max {*}$sink_slews] [tcl::mathfunc::max {*}$tree_slews]]
 }
 close $report
+
+# sram clock pins in func, with the port gate that drives each and its distance from the pin
+if {$::env(MODE) eq "func"} {
+    set pin_report [open [file rootname $::env(REPORT)]_srams.rpt a]
+    set flop_mean 0.0
+    set flop_count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set flop_mean [expr {$flop_mean + [get_property $pin arrival_max_rise]}]
+            incr flop_count
+        }
+    }
+    set flop_mean [expr {$flop_mean / max(1, $flop_count)}]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name {clk0 clk1} {
+            set iterm [$inst findITerm $name]
+            set pin [get_pins [$inst getName]/$name]
+            set arrival [get_property $pin arrival_max_rise]
+            set driver "-"
+            set distance -1
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set gate [$other getInst]
+                    set driver [[$gate getMaster] getName]
+                    set box [$gate getBBox]
+                    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set distance [expr {[ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]]}]
+                }
+            }
+            if {$arrival eq "" || $driver eq "-"} {
+                utl::error FLW 981 "[$inst getName]/$name has no arrival or no driver"
+            }
+            puts $pin_report [format "%-6s %-28s %-5s %8.3f %8.3f %8.3f %-28s %8.1f" $::env(CORNER) \
+                [$inst getName] $name $arrival [get_property $pin slew_max] [expr {$arrival - $flop_mean}] \
+                [string map {sky130_fd_sc_hd__ {}} $driver] $distance]
+        }
+    }
+    close $pin_report
+}
