@@ -5,6 +5,7 @@ Bodensee-ACQ design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, in four readings: ordinary operation, limits and mode changes, the budgets, and an open reading.
 A second reading of the plan and the requirements added S1 to S4.
 A reading of the changed floorplan (the ring in the centre band at five lanes) added F1 to F4, and a reading of the specification's floorplan as built, by a reader with only the requirements and that section, added F5 to F9.
+A reading of the power section of release 1.1, for operation, limits and mode changes, and budgets, added P1 to P4.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table:: Findings
@@ -141,5 +142,27 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - low
      - None: the rule is empirical, from the sign-off command's notes on flow traps, and is stated so; pins are reached off the tracks
      - Router and DRC deck clean at sign-off
+   * - P1
+     - A port's clock gate closes after the last selected edge, so the macro keeps its registered select and its low-phase access open (detect's last read of a pass against fill's next write to that address, the end of each inverse transform, the code memory's last read before a reload, and ``rst_n``, which would close the gates with an access open)
+     - high
+     - Each port's gate passes one more edge after the last selected one (a hold-over flop of the select at the macro pins), and the hold-over flop is set by the core reset, so the gate runs while the core is in reset
+     - Assertions of ``rtl/acq_sram_port_check.sv`` on every port in every testbench run; ``make port-check-test`` (hold-over removed, hold-over not set by reset, gate always open, each seen to fail)
+   * - P2
+     - Closure at +0.40 ns leaves the ECO a setup repair whose cells count against the 10% and add power
+     - medium
+     - Closure keeps at least 0.6 ns of setup at ss in func by sign-off; the ECO budgets changed cells and power from that
+     - ECO record (runs/eco.rst): script and sign-off figures, changed share, power of both variants
+   * - P3
+     - The clock-tree script moves every clock gate to the centre of its loads, so an SRAM port gate lands on the macro and is pushed to a face, often away from its clock pin
+     - medium
+     - Each SRAM port gate is found by query (a gate whose only load is a macro clock pin), placed beside its pin outside the nearer face and left out of the centring step
+     - ``final_clocks_srams.rpt`` of the clock report: arrival, slew and skew of each SRAM clock pin at ss and ff, and the distance of its gate
+   * - P4
+     - A changed insertion delay moves the launch of the port registers against a chip whose tree was planned for 4.24 ns at ss and 1.54 ns at ff
+     - medium
+     - The new insertion is published as an integration change with the views, and the ports are checked against it at both corners
+     - doc/integration.rst and the README give release 1.0's and 1.1's insertion; the views' timing at the ports
 
 The reviewers found sound: macro area and the 4-lane outline, pin counts per edge, the half-cycle SRAM read (5.875 ns available), the handoff port budget (about 3.5 ns after uncertainty, setup and skew), the in-place dependency distance (128 slots or more in both orders), overlap-save lags and code addressing, bank ownership without deadlock, the handoff latency, and the IR estimate (under 10 mV at 110 mA against 54 mV).
+
+For the power section the reader found sound: the Liberty charging every SRAM clock edge the same energy, 110 mW reachable from the idle port cycles with about 4 mW from the tree and registers, enable timing at the gates, scan with the gates' test enable, the half-cycle read, latency and sweep time, the late kit's list against the gates and clock buffers, and IR.
