@@ -107,26 +107,40 @@ Clocks
    ===========  =====================  ================  ================
 
 The two clocks are asynchronous to each other.
-``clk`` reaches 5,089 sinks, the 5,071 flip-flops of its domain and the 18 clock pins (``clk0`` and ``clk1``) of the nine macros, which are balanced together with the flip-flops.
-``reg_clk`` has a tree of its own to the 83 flip-flops of the register port.
+``clk`` reaches 5,107 sinks, the flip-flops of its domain and the 18 clock pins (``clk0`` and ``clk1``) of the nine macros, which are balanced together with the flip-flops.
+Each SRAM port has a clock gate of its own (``sdlclkp``) beside its clock pin, which passes only the selected edges and the edge after each, and runs while the core is in reset.
+With the unit and register gates, ``clk`` has 79 clock gates, each with ``scan_en`` as test enable, so every register is clocked in shift.
+``reg_clk`` has a tree of its own to the 83 flip-flops of the register port, one gate of which holds the captured request.
 Both trees use only the clock buffers ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, which the late kit release keeps.
-The routed final.def of flow run ``outline-1`` holds 95, 228 and 354 of them on the clock nets.
+The routed final.def of release 1.1 holds 780, 306 and 128 of them, where release 1.0 held 95, 228 and 354.
 
-.. table:: Insertion delay and skew in ns (final_clocks.rpt of flow run ``outline-1``, routed, extracted with the kit's max rules at ss and min rules at ff, without derates)
+.. table:: Insertion delay and skew in ns (final_clocks.rpt, routed, extracted with the kit's max rules at ss and min rules at ff, without derates)
 
-   ===========  ======  ======  ======  ======  ======  ===========  =========
-   Clock        Corner  Min     Mean    Max     Skew    SRAM pins,   Sink slew,
-                                                        mean         worst
-   ===========  ======  ======  ======  ======  ======  ===========  =========
-   ``clk``      ss      4.090   4.244   4.319   0.229   4.205        0.187
-   ``clk``      ff      1.481   1.539   1.568   0.087   1.521        0.083
-   ``reg_clk``  ss      0.797   0.814   0.827   0.030                0.143
-   ``reg_clk``  ff      0.297   0.306   0.313   0.016                0.066
-   ===========  ======  ======  ======  ======  ======  ===========  =========
+   ===========  =======  ======  ======  ======  ======  ======  ===========  =========
+   Clock        Release  Corner  Min     Mean    Max     Skew    SRAM pins,   Sink slew,
+                                                                 mean         worst
+   ===========  =======  ======  ======  ======  ======  ======  ===========  =========
+   ``clk``      1.0      ss      4.090   4.244   4.319   0.229   4.205        0.187
+   ``clk``      1.1      ss      4.611   4.904   5.160   0.549   4.900        0.185
+   ``clk``      1.0      ff      1.481   1.539   1.568   0.087   1.521        0.083
+   ``clk``      1.1      ff      1.644   1.742   1.822   0.178   1.730        0.080
+   ``reg_clk``  1.0      ss      0.797   0.814   0.827   0.030                0.143
+   ``reg_clk``  1.1      ss      1.187   1.201   1.212   0.025                0.097
+   ``reg_clk``  1.0      ff      0.297   0.306   0.313   0.016                0.066
+   ``reg_clk``  1.1      ff      0.423   0.430   0.439   0.016                0.043
+   ===========  =======  ======  ======  ======  ======  ======  ===========  =========
 
 The report gives the same figures in func and in shift, because both modes use the same trees.
+Release 1.0 is from flow run ``outline-1`` and release 1.1 from the layout of commit a83d43f.
 The port budgets below are taken against the clock at the block's mean insertion delay.
-They hold when the chip's tree delivers the edge to the block's clock pin one mean insertion delay ahead of the neighbouring registers (4.244 ns at ss and 1.539 ns at ff for ``clk``), as for a macro with that insertion delay on its clock pin.
+They hold when the chip's tree delivers the edge to the block's clock pin one mean insertion delay ahead of the neighbouring registers, as for a macro with that insertion delay on its clock pin.
+
+.. important::
+
+   The insertion delay changed from release 1.0 to 1.1: ``clk`` by +0.660 ns at ss (4.244 to 4.904 ns) and +0.203 ns at ff (1.539 to 1.742 ns), ``reg_clk`` by +0.387 ns at ss and +0.124 ns at ff.
+   A chip tree planned for release 1.0 must deliver the clocks that much earlier, or its neighbouring registers see the block's port registers launch later by the difference.
+   The sample, handoff and register ports were checked at both corners against the new mean insertion by the sign-off run of release 1.1, and the hand-off views carry it.
+
 The timing models start their arcs at the clock pins, so they contain this delay.
 
 Resets
