@@ -120,3 +120,29 @@ Not run
 =======
 
 Paths into the SRAMs rest on their typical-only timing views and are estimates, as at closure.
+
+Release 1.1
+===========
+
+The ECO was run again, unchanged, on the closed layout of release 1.1 (commit a83d43f), whose closure keeps +0.869 ns of setup at ss in func by sign-off, above the 0.6 ns that the plan asks for so that the swaps need no setup repair (review row P2).
+It swapped the 2,649 banned cells of that layout to drive 2 (2,652 resized in all) and added 2 cells, in two rounds.
+
+.. table:: ECO of release 1.1 (eco_run.log, and sign-off runs ``power-2 base`` and ``power-2 eco``)
+
+   ==============================  ==============  ==============  ==============
+   Figure                          ECO script      Sign-off,       Sign-off,
+                                   round 1 and 2   closure         ECO
+   ==============================  ==============  ==============  ==============
+   setup, func, ss_100C_1v60       +0.488          +0.869          +0.781
+   setup, shift, ss_100C_1v60      +1.255          +1.655          +1.354
+   hold, ff_n40C_1v95              +0.132          +0.115          +0.119
+   hold, ss_100C_1v60              +0.444          +0.425          +0.443
+   power in the workload (mW)                      101.1           103.7
+   cells changed                   2,651 and 3                     2,654
+   changed share                                                   7.71%
+   moved instances                                                 1,904
+   banned instances                                2,649           0
+   ==============================  ==============  ==============  ==============
+
+The ECO script times the swapped layout 0.29 ns below sign-off at ss in func, and it kept its 0.1 ns margin without a setup repair, so the changes are the 2,649 swaps, three cells resized and two buffers added by the slew repair; the antenna repair used 39 bridges on 35 nets and no diode.
+The swaps added 2.6 mW, and the ECO stays at 103.7 mW against the goal of 110 mW.
