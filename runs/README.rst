@@ -170,3 +170,53 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 356,254
      - release.rst (SIGNOFF PASS, both)
+   * - power-1
+     - 9f094d4
+     - route (SRAM port gates alone)
+     - +0.84
+     - 0
+     - +0.12
+     - 1
+     - 0
+     - 
+     - power.rst (sign-off power only, 104.8 mW)
+   * - power-2 first
+     - 46132a2
+     - global route
+     - +0.26
+     - 0
+     - 
+     - 2
+     - 
+     - 
+     - the switch's owner terms crowd met2 in the band; density 0.55 and met2 reserve 0.05
+   * - power-2
+     - a83d43f
+     - route
+     - +0.74
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 
+     - power.rst
+   * - sign-off power-2 base
+     - a83d43f
+     - sign-off
+     - +0.869
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 346,746
+     - power.rst (101.1 mW)
+   * - sign-off power-2 eco
+     - a83d43f
+     - sign-off
+     - +0.781
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 361,702
+     - eco.rst (103.7 mW)
