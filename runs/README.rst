@@ -183,7 +183,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
    * - power-2 first
      - 46132a2
      - global route
-     - +0.26
+     - +0.26 at the tree stage
      - 0
      - 
      - 2
