@@ -114,3 +114,27 @@ It places each SRAM port gate beside its clock pin (review row P3).
 It did not save power against the tree of release 1.0 on the same gates: the clock buffers draw 9.37 mW in power-2 against 9.36 mW in power-1, because the smaller leaves need 1,214 buffers where power-1 had 483.
 Its insertion delay grew by 0.66 ns at ss and 0.20 ns at ff over release 1.0, which is published as an integration change (review row P4, doc/integration.rst).
 The tree builder reports that ``clk`` reaches a clock gate about 2 ns before its last register, so much of the depth balances the gated branches against the free ones.
+
+SRAM clock pins
+---------------
+
+Each of the 18 port gates stands beside its macro's clock pin, 23.6 to 29.2 um from the pin centre to the gate centre, and none was moved to the centre of its load (final_clocks_srams.rpt of power-2).
+Timing repair sized 16 of them up to ``sdlclkp_2`` and two to ``sdlclkp_4``.
+
+.. table:: SRAM clock pins of power-2 (routed, extracted, without derates)
+
+   ======  ==============  ===============  ==================
+   Corner  Arrival (ns)    Worst slew (ns)  Skew to the
+                                            flip-flops (ns)
+   ======  ==============  ===============  ==================
+   ss      4.772 to 5.160  0.168            -0.132 to +0.256
+   ff      1.686 to 1.822  0.068            -0.057 to +0.079
+   ======  ==============  ===============  ==================
+
+::
+
+    corner macro                        pin    arrival     slew     skew driver      dist_um
+    ss     g_bank\[3\].u_bank.u_macro   clk0     5.160    0.154    0.256 sdlclkp_2      29.2
+    ss     u_code.u_macro               clk1     4.948    0.159    0.044 sdlclkp_2      25.1
+    ss     u_ring.u_macro               clk0     4.854    0.160   -0.050 sdlclkp_2      24.1
+    ff     g_bank\[3\].u_bank.u_macro   clk0     1.822    0.063    0.079 sdlclkp_2      29.2
