@@ -97,17 +97,17 @@ Clock tree
 
 .. table:: Clock tree (routed final.def and final_clocks.rpt of each run, flow timing without derates)
 
-   ===============================  ====================  ====================  ====================
-   Figure                           1.0                   power-1               power-2
-   ===============================  ====================  ====================  ====================
-   ``clkbuf_4`` / ``_8`` / ``_16``  95 / 228 / 354       23 / 161 / 299        780 / 306 / 128
-   clock gates                      12                    49                    79
-   clock buffers (mW)               10.85                 9.36                  9.37
-   ``clk`` insertion, ss, mean      4.244                 3.945                 4.904
-   ``clk`` skew, ss                 0.229                 0.395                 0.549
-   ``clk`` insertion, ff, mean      1.539                 1.437                 1.742
-   ``clk`` skew, ff                 0.087                 0.148                 0.178
-   ===============================  ====================  ====================  ====================
+   =================================  ================  ================  =================
+   Figure                             1.0               power-1           power-2
+   =================================  ================  ================  =================
+   ``clkbuf_4`` / ``_8`` / ``_16``    95 / 228 / 354    23 / 161 / 299    780 / 306 / 128
+   clock gates                        12                49                79
+   clock buffers (mW)                 10.85             9.36              9.37
+   ``clk`` insertion, ss, mean        4.244             3.945             4.904
+   ``clk`` skew, ss                   0.229             0.395             0.549
+   ``clk`` insertion, ff, mean        1.539             1.437             1.742
+   ``clk`` skew, ff                   0.087             0.148             0.178
+   =================================  ================  ================  =================
 
 The tree of power-2 uses ``clkbuf_16`` only above the leaves, hangs at most 8 sinks within 120 um on each ``clkbuf_4`` or ``clkbuf_8`` leaf, and estimates clock wires on met3 and met4.
 It places each SRAM port gate beside its clock pin (review row P3).
