@@ -416,6 +416,7 @@ FORCE:
 include tools/sim.mk
 include eco/eco.mk
 include tools/checks.mk
+include tools/power.mk
 
 # sign-off: the command on the routed layout, then the project's own checks
 # the two variants are judged side by side, each with its log beside its report

@@ -177,4 +177,96 @@ Each test target passes only when its check fails on the bad input, and each was
    ``floorplan-fit-test``       ``tests/cases/floorplan/six_lanes.v``, the SRAMs of 6 lanes and    FLW-0910, the north row
                                 a few cells, through the flow's floorplan hook at the flow's       needs 2,680.4 um of a
                                 settings                                                           2,467.8 um core
+   ``power-test``               the stage's netlist with ``handoff_valid`` loaded from a tie       the workload fails at
+                                cell (``tests/cases/power/valid_stuck_high.tcl``)                  1 us, no report
    ===========================  =================================================================  ==========================
+
+Power report
+============
+
+``make power`` reports the power of one layout stage in the testbench's sustained workload at tt_025C_1v80, so that a change to the RTL or the flow can be judged by its own gain, at placement first.
+``POWER_LAYOUT`` names a layout folder laid out like ``build/flow`` (default the flow's own), and ``POWER_STAGE`` is ``place``, ``cts`` or ``final`` (default ``final``).
+The stage's DEF is read as it is, and the target never runs the flow.
+The report is ``build/power/STAGE/power.rpt``, and ``instances.tsv`` beside it holds every cell's power, kind and nets.
+
+The netlist is written from the stage's DEF without taps, fill and antenna diodes.
+The testbench runs its ``workload`` test on it at 12.5 ns with the PDK's functional cell models and the SRAM models, and traces every cell pin of the netlist into a SAIF file.
+The run must end with ``BENCH PASS``.
+The layout is then read with the typical cell Liberty and the SRAMs' typical Liberty, the functional-mode constraints and the workload's activity.
+The scan ports are held at 0.
+
+.. table:: Wires by stage
+
+   =========  ===================================================================================
+   Stage      Wires
+   =========  ===================================================================================
+   place      estimated from placement with the platform's layer RC (signals on met1, clocks on
+              met3), as the flow estimates them
+   cts        the same
+   final      extracted by OpenRCX with the kit's nominal rules
+   =========  ===================================================================================
+
+The timer gives every pin that a clock reaches the full rate of that clock, whatever a clock gate does.
+The clocks are therefore removed once the constraints are read, and every pin, clock pins included, takes the rate that the simulation saw.
+Placement has no clock tree, so each clock sink is given a slew of 0.09 ns, the mean at the sinks of release 1.0's tree at tt.
+The net from the clock port to the sinks has no driving cell at placement, and its switching power is not counted.
+
+Classes
+-------
+
+The classes follow those of the sign-off power check, and add up to the total.
+
+.. table:: Classes
+
+   ==================  ================================================================================
+   Class               Cells
+   ==================  ================================================================================
+   macros              every SRAM macro with its Liberty power, plus 5 mW assumed for each macro, as the
+                       sign-off limits assume; the report gives both parts
+   clock network       every buffer and inverter reached from ``clk`` or ``reg_clk`` before a sink, and
+                       the switching power of each clock gate's output net
+   sequential          flip-flops, and the internal and leakage power of the clock gates
+   combinational       every other cell, hold and repair buffers included
+   ==================  ================================================================================
+
+Leakage is given as a figure of its own and is also contained in the classes.
+The cells' internal, switching and leakage power must add up to the timer's own total within 0.2%.
+
+Units
+-----
+
+A cell whose name carries a hierarchy belongs to that top-level instance (``u_detect``, ``g_lane[2].u_lane``, ``g_bank[0].u_bank``), and the unit's power is split into macro, flip-flops, clock gates and logic.
+Synthesis flattens the names of combinational cells (``_28574_``), so such a cell is given to a unit by its connections.
+Its outputs are followed through other unnamed cells and buffers to the flip-flops, clock gates and macros that they reach, and the cell goes to the unit that owns most of these.
+A cell that reaches none goes to the unit that owns most of the registers that drive it, found the same way backwards.
+The report states how many cells were placed each way.
+
+Clock tree buffers, hold buffers (``hold*``), repair buffers (``rebuffer*``, ``load_slew*``, ``max_cap*``, ``input*``, ``output*`` and the like), the scan port gates and the antenna diodes have rows of their own.
+A second table gives the hold and repair buffers again by the unit that they serve, found by connection.
+The RTL's bank switch has no named register of its own, so its multiplexers go to the banks and clients whose registers they feed.
+
+Clock network and SRAM clock pins
+---------------------------------
+
+The clock network is listed by cell type with count and power, the clock gates by cell type with count, and the sinks of each clock are counted.
+The mean slew at the sinks is given as well.
+
+For each SRAM macro the report gives the rate of ``clk0`` and ``clk1`` as edges per core clock cycle, and the power of those edges from the SRAM Liberty.
+The Liberty charges every edge of a port clock the same energy, whether the port is selected or not (9.59 pJ on a 256x32 macro and 13.81 pJ on the 512x32 macro), so a port clock that runs at the core clock costs 1.53 mW and 2.21 mW.
+A gated port clock shows as a rate below 1.
+
+Failures
+--------
+
+The target stops with an error, and writes no report, on any of these:
+
+- a missing DEF, Liberty or LEF file, or a cell without a Liberty cell,
+- a testbench run that does not end in ``BENCH PASS``,
+- more than 1% of the logic cells' connected pins without activity from the simulation,
+- a core clock in the simulation more than 1% away from the period of the constraints,
+- a class, the macros' Liberty part or the leakage at zero, no clock gate, no clock sink, or no clock buffer at ``cts`` or ``final``,
+- an SRAM clock pin without simulated activity,
+- a power line that cannot be read, or cells whose power does not add up to the timer's total.
+
+``make power-test`` runs the target on a netlist whose ``handoff_valid`` register loads 1 on every edge from a tie cell (``tests/cases/power/valid_stuck_high.tcl``, applied when the netlist is written), and passes only when the workload simulation fails and no report is written.
+The testbench stops at its thirtieth error, a few cycles after reset, so the test takes about as long as the Verilator build.
