@@ -155,7 +155,7 @@ At final the build took 7 minutes with 4 threads, the simulation 29 minutes on o
 The SRAMs have typical-only models, and the activity comes from a run without cell delays, so glitch power is left out and every figure is an estimate.
 
 Classes
-~~~~~~~
+-------
 
 .. table:: Power in the workload at tt_025C_1v80, mW
 
@@ -198,7 +198,7 @@ The tree adds about 10 mW at cts.
 At cts the wires are still estimated, and the clock network reads 0.7 mW above the extracted figure.
 
 Units
-~~~~~
+-----
 
 .. table:: Power by unit (Liberty power, mW)
 
@@ -241,7 +241,7 @@ The SRAM clock pins dominate the macros.
 Every ``clk0`` and ``clk1`` of 1.0 runs at the core clock (rate 1.000), at 1.53 mW per port of a 256x32 macro and 2.21 mW per port of the code memory, 28.97 mW together of the macros' 29.29 mW.
 
 Clock network
-~~~~~~~~~~~~~
+-------------
 
 .. table:: Clock network at final
 
@@ -262,7 +262,7 @@ It drives 5,089 sinks of ``clk`` (the flip-flops and both clock pins of the nine
 The clock report of the same layout gives 4.24 ns of mean insertion delay at ss and 1.54 ns at ff for ``clk``.
 
 Failures seen
-~~~~~~~~~~~~~
+-------------
 
 ``make power-test`` writes the netlist with ``handoff_valid`` loaded from a tie cell, and the testbench stopped at 1 us with 121 errors, the first ``unexpected handoff at edge 19``, so no report was written.
 Once during development, the placed DEF was read with the SAIF of the final netlist, and the report stopped because 1,295 of 121,074 pins (1.07%) had no activity.
