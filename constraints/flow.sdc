@@ -1,4 +1,5 @@
-set clk_period 12.5
+source constraints/grade.sdc
+set clk_period $func_clk_period
 set reg_clk_period 40.0
 source constraints/clocks.sdc
 
@@ -15,5 +16,5 @@ set_false_path -from [get_ports scan_mode]
 
 # scan_en is held by case analysis in both sign-off modes, and in shift both clocks run at 40 ns.
 # Its delay here is taken on clk, so its paths into the reg_clk chain would otherwise be held to the
-# 12.5 ns crossing bound that no shift transfer has.
+# crossing bound of one func period that no shift transfer has.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -1,3 +1,4 @@
+source constraints/grade.sdc
 set clk_period 40.0
 set reg_clk_period 40.0
 source constraints/clocks.sdc
