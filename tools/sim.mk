@@ -4,7 +4,8 @@
 BENCH_TOP = bodensee_acq_tb
 BENCH_FILES = tb/bodensee_acq_checks.sv tb/bodensee_acq_tb.sv
 BENCH_RUNS = workload registers reset_core reset_port rearm overrun fullscale short
-BENCH_PERIOD = +period_ns=12.5
+# the clock of the speed grade, from the constraints
+BENCH_PERIOD = +period_ns=$(shell sed -n 's/^set func_clk_period \([0-9.]*\)$$/\1/p' constraints/grade.sdc)
 BENCH_DIR = $(BUILD)/tb
 BENCH_SEED ?= 1
 SIM_THREADS = 4
