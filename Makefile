@@ -252,6 +252,30 @@ $(FLOW_DIR)/transport_final.rpt: $(FLOW_DIR)/final.def scripts/transport_report.
 
 transport: $(FLOW_DIR)/transport_place.rpt $(FLOW_DIR)/transport_final.rpt
 
+# failing and near endpoints at ss in func by class (products, gate enables, transport, SRAM reads,
+# ports), with each endpoint in a table beside the report, so that stages and runs can be compared end
+# by end
+ENDPOINT_NEAR_NS = 2.0
+
+define endpoint_report
+	LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LIB_FILES="$(SS_LIBS)" MODE_SDC=constraints/func.sdc TREE_BUILT=$(2) \
+		RC_RULES=$(3) SPEF=$(4:.rpt=.spef) PLATFORM_DIR=$(PLATFORM_DIR) NEAR_NS=$(ENDPOINT_NEAR_NS) \
+		REPORT=$(4) ENDPOINTS=$(4:.rpt=.tsv) \
+		$(LAYOUT_RUN) scripts/endpoint_report.tcl > $(4:.rpt=.log) 2>&1 || { tail -5 $(4:.rpt=.log); exit 1; }
+	cat $(4)
+endef
+
+$(FLOW_DIR)/endpoints_place.rpt: $(FLOW_DIR)/place.def scripts/endpoint_report.tcl
+	$(call endpoint_report,3_place,0,,$@)
+
+$(FLOW_DIR)/endpoints_cts.rpt: $(FLOW_DIR)/cts.def scripts/endpoint_report.tcl
+	$(call endpoint_report,4_cts,1,,$@)
+
+$(FLOW_DIR)/endpoints_final.rpt: $(FLOW_DIR)/final.def scripts/endpoint_report.tcl
+	$(call endpoint_report,6_final,1,$(SS_RC_RULES),$@)
+
+endpoints: $(FLOW_DIR)/endpoints_place.rpt $(FLOW_DIR)/endpoints_cts.rpt $(FLOW_DIR)/endpoints_final.rpt
+
 # instances of banned cells at every stage
 STAGE_COUNTS = $(SYNTH_DIR)/cell_count.rpt $(foreach stage,floorplan place cts route final,$(FLOW_DIR)/$(stage)_cells.rpt)
 
@@ -409,7 +433,7 @@ $(FLOW_DIR)/route.png: $(FLOW_DIR)/route.def flow/picture.tcl
 picture: $(FLOW_DIR)/place.png
 route-picture: $(FLOW_DIR)/route.png
 
-.PHONY: transport all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
+.PHONY: transport endpoints all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
 	check-floorplan check-floorplan-test floorplan-fit-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
 
