@@ -64,6 +64,11 @@ export IO_PLACER_V = met2 met4
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
+# the handoff registers are held in a region beside their pins, 10 um in from the east core edge
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/port_region.tcl
+export HANDOFF_REGION_WIDTH = 60
+export HANDOFF_REGION_HEIGHT = 160
+export HANDOFF_REGION_GAP = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 
