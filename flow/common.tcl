@@ -195,3 +195,18 @@ proc sink_centre {net} {
     }
     list [expr {round($x / $count)}] [expr {round($y / $count)}]
 }
+
+# hold margin of the handoff input while hold is repaired
+# The handoff input is held with buffers that cost three times their fast-corner delay at ss, where
+# the port leaves 3.0 ns inside the block. No cell on that path is one that the late kit bans, so it
+# keeps the ECO's hold margin of 0.05 ns instead of the flow's: its minimum input delay is raised by
+# the difference while hold is repaired, and the constraints are read again after.
+proc handoff_hold_relief {on} {
+    if {$on} {
+        set relief [expr {$::env(HOLD_SLACK_MARGIN) - $::env(PORT_HOLD_MARGIN)}]
+        set_input_delay {*}[at_mean_arrival clk] -min $relief [get_ports handoff_rearm]
+    } else {
+        set ::clock_tree_built 1
+        read_sdc $::env(FLOW_SDC)
+    }
+}

@@ -61,7 +61,7 @@ export IO_PLACER_V = met2 met4
 # A site of padding on either side spreads the pins of the bank switch, where global routing
 # otherwise overflowed by a track on a few gcell edges. With the switch's owner terms of release 1.1
 # its cluster reached 111% of the routing that fits, so the target density is lowered as well.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins.tcl
 # the handoff registers are held in a region beside their pins, 10 um in from the east core edge
@@ -84,8 +84,10 @@ export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.8
 export HOLD_SLACK_MARGIN = 0.15
+# the ECO's hold margin, kept by the handoff input (flow/common.tcl)
+export PORT_HOLD_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/pre_global_route.tcl

@@ -87,7 +87,10 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+handoff_hold_relief 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+handoff_hold_relief 0
+estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,6 @@
+source $::env(FLOW_HOOKS)/common.tcl
+handoff_hold_relief 0
+
 # The SRAM pins have a gate area in the run-time LEF, so the nets into them are repaired too.
 # Only the kit's diode cell is used. Left free, repair also hangs gates with an open output on a
 # net for their gate area, and such a cell serves no function.
