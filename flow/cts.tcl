@@ -60,14 +60,15 @@ utl::info FLW 970 "[llength $gates] clock gates placed at the centres of their b
 # trees
 # clk and reg_clk come from their own ports, so each gets a tree of its own. Every flip-flop and both
 # clock pins of every SRAM are sinks of one balanced tree, with the clock gates as inner nodes.
+# Leaves are filled up to the slew limit rather than to a fixed count. The tree is balanced without
+# looking at the data paths, because skew spent on them was paid for in depth at every sink.
 set clock_buffers $::env(CTS_BUF_LIST)
 unset_dont_use $clock_buffers
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $::env(CTS_ROOT_BUF) \
-    -sink_clustering_buffer $::env(CTS_LEAF_BUF_LIST) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -no_timing \
     -no_inverters \
     -no_gate_clones \
     -max_skew $::env(CTS_MAX_SKEW)
