@@ -210,9 +210,17 @@ gds: $(FLOW_DIR)/$(TOP).gds
 
 # skew and insertion delay of both clocks, and the worst slacks, each mode and corner in a session
 # of its own
+TREE_INSERTION_NS = 4.2
+TREE_SKEW_NS = 0.25
+TREE_BUFFERS = 677
+
 define clock_report
-	rm -f $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt)
+	rm -f $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt) $(2:clocks.rpt=gates.rpt) $(2:clocks.rpt=ports.rpt) $(2:clocks.rpt=tree.rpt)
 	printf '%-6s %-28s %-5s %8s %8s %8s %-28s %8s\n' corner macro pin arrival slew skew driver dist_um > $(2:.rpt=_srams.rpt)
+	printf '%-6s %-6s %-60s %8s %8s %8s\n' mode corner gate clk_ns gclk_ns enable_slack > $(2:clocks.rpt=gates.rpt)
+	printf '%-6s %-14s %5s %8s %8s %8s %8s %8s %8s %8s %8s\n' corner group regs min_ns mean_ns max_ns clk_mean \
+		min_diff mean_diff max_diff slack > $(2:clocks.rpt=ports.rpt)
+	: > $(2:clocks.rpt=tree.rpt)
 	printf '%-8s %-6s %-6s %6s %5s %8s %8s %8s %8s %8s %8s %8s %8s\n' clock mode corner sinks srams \
 		min_ns mean_ns max_ns skew_ns flops_ns srams_ns pin_slew tree_slew > $(2)
 	printf '%-6s %-6s %8s %8s\n' mode corner setup hold > $(2:clocks.rpt=slack.rpt)
@@ -221,12 +229,15 @@ define clock_report
 			if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(SS_RC_RULES); else libs="$(FF_LIBS)"; rules=$(FF_RC_RULES); fi; \
 			LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LIB_FILES="$$libs" MODE_SDC=constraints/$$mode.sdc MODE=$$mode \
 			CORNER=$$corner RC_RULES=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(2:.rpt=_$${corner}.spef) REPORT=$(2) \
-			SLACK_REPORT=$(2:clocks.rpt=slack.rpt) \
+			SLACK_REPORT=$(2:clocks.rpt=slack.rpt) GATE_REPORT=$(2:clocks.rpt=gates.rpt) PORT_REPORT=$(2:clocks.rpt=ports.rpt) \
+			TARGET_REPORT=$(2:clocks.rpt=tree.rpt) TREE_INSERTION_NS=$(TREE_INSERTION_NS) TREE_SKEW_NS=$(TREE_SKEW_NS) \
+			TREE_BUFFERS=$(TREE_BUFFERS) \
 			$(LAYOUT_RUN) scripts/clock_report.tcl > $(2:.rpt=_$${mode}_$${corner}.log) 2>&1 \
 				|| { tail -5 $(2:.rpt=_$${mode}_$${corner}.log); exit 1; }; \
 		done; \
 	done
-	cat $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt)
+	cat $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt) $(2:clocks.rpt=ports.rpt) $(2:clocks.rpt=tree.rpt)
+	awk '$$1 == "func"' $(2:clocks.rpt=gates.rpt) | sort -k6 -n | sed -n 1,5p
 endef
 
 $(FLOW_DIR)/cts_clocks.rpt: $(FLOW_DIR)/cts.def scripts/clock_report.tcl
