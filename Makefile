@@ -142,7 +142,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 	$(FLOW) do-place
 	$(call stage_def,3_place,place)
 
-CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(STAGE_INPUTS) flow/cts.tcl tools/tree_options.tcl
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.def FORCE
 	$(call content_stamp,$(CTS_INPUTS))

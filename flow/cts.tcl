@@ -60,18 +60,14 @@ utl::info FLW 970 "[llength $gates] clock gates placed at the centres of their b
 # trees
 # clk and reg_clk come from their own ports, so each gets a tree of its own. Every flip-flop and both
 # clock pins of every SRAM are sinks of one balanced tree, with the clock gates as inner nodes.
-# Leaves are filled up to the slew limit rather than to a fixed count. The tree is balanced without
-# looking at the data paths, because skew spent on them was paid for in depth at every sink.
+# The tree builder's own options are kept with the tools.
+source $::env(TOOL_HOOKS)/tree_options.tcl
 set clock_buffers $::env(CTS_BUF_LIST)
 unset_dont_use $clock_buffers
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $::env(CTS_ROOT_BUF) \
-    -max_slew $::env(CTS_MAX_SLEW) \
-    -no_timing \
-    -no_inverters \
-    -no_gate_clones \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$tree_options
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 set_dont_use $clock_buffers
 
