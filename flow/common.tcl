@@ -202,11 +202,10 @@ proc sink_centre {net} {
 # keeps the ECO's hold margin of 0.05 ns instead of the flow's: its minimum input delay is raised by
 # the difference while hold is repaired, and the constraints are read again after.
 proc handoff_hold_relief {on} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
     if {$on} {
         set relief [expr {$::env(HOLD_SLACK_MARGIN) - $::env(PORT_HOLD_MARGIN)}]
         set_input_delay {*}[at_mean_arrival clk] -min $relief [get_ports handoff_rearm]
-    } else {
-        set ::clock_tree_built 1
-        read_sdc $::env(FLOW_SDC)
     }
 }
