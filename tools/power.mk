@@ -20,7 +20,10 @@ POWER_RUN = LEF_FILES="$(CHECK_LEFS)" POWER_DEF=$(POWER_DEF) POWER_STAGE=$(POWER
 # The simulator's verilate front end ran the workload on the routed netlist of release 1.0 in 65
 # minutes on one thread, so the netlist is built with Verilator itself, as sign-off does. The model
 # runs on one thread, which took 29 minutes on the shared machine, where four threads took 37.
-POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) \
+# Verilator 5.046 stops with an internal error (V3Localize) on the testbench's clock loop, whose
+# delay is a plusarg period, once the design is traced. Its optimizations are switched off (-O0),
+# which passes and runs the RTL workload about three times slower.
+POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) -O0 \
 	--x-initial unique --x-assign unique --trace-saif --trace-underscore
 
 $(POWER_DIR)/inputs.sha256: FORCE
