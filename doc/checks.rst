@@ -225,7 +225,7 @@ The stage's DEF is read as it is, and the target never runs the flow.
 The report is ``build/power/STAGE/power.rpt``, and ``instances.tsv`` beside it holds every cell's power, kind and nets.
 
 The netlist is written from the stage's DEF without taps, fill and antenna diodes.
-The testbench runs its ``workload`` test on it at 12.5 ns with the PDK's functional cell models and the SRAM models, and traces every cell pin of the netlist into a SAIF file.
+The testbench runs its ``workload`` test on it at the period of ``constraints/grade.sdc`` with the PDK's functional cell models and the SRAM models, and traces every cell pin of the netlist into a SAIF file.
 The run must end with ``BENCH PASS``.
 The layout is then read with the typical cell Liberty and the SRAMs' typical Liberty, the functional-mode constraints and the workload's activity.
 The scan ports are held at 0.

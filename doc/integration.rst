@@ -4,7 +4,7 @@ Bodensee-ACQ integration notes
 
 Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-crosslink terminal modem.
 It takes 8-bit I/Q samples from the front-end's decimator at its west edge, searches 32 code and Doppler hypotheses on each frame, and hands the best correlation peak to the tracking loops at its east edge.
-It is delivered as one flat hard block, ``bodensee_acq``, on sky130hd, implemented for 80 MHz at ss_100C_1v60 with five transform lanes.
+It is delivered as one flat hard block, ``bodensee_acq``, on sky130hd, implemented for 90 MHz at ss_100C_1v60 with five transform lanes (release 1.2; releases 1.0 and 1.1 are the 80 MHz grade).
 The outline is a rectangle of 2,561.28 x 1,836.00 um.
 It contains nine SRAM macros: eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the ring, the held spectrum and six banks) and one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the code memory), placed in a north row, a south row and, for the ring, the west end of the centre band.
 The function, ports and registers are given in the Bodensee-ACQ specification and the Bodensee-ACQ interface document.
@@ -98,12 +98,12 @@ Clocks
 
 .. table:: Clocks
 
-   ===========  =====================  ================  ================
-   Clock        Pin                    func              shift
-   ===========  =====================  ================  ================
-   ``clk``      west, met3             12.5 ns, 80 MHz   40 ns, 25 MHz
-   ``reg_clk``  south, met2            40 ns, 25 MHz     40 ns, 25 MHz
-   ===========  =====================  ================  ================
+   ===========  =====================  ==================  ================
+   Clock        Pin                    func                shift
+   ===========  =====================  ==================  ================
+   ``clk``      west, met3             11.111 ns, 90 MHz   40 ns, 25 MHz
+   ``reg_clk``  south, met2            40 ns, 25 MHz       40 ns, 25 MHz
+   ===========  =====================  ==================  ================
 
 The two clocks are asynchronous to each other.
 ``clk`` reaches 5,107 sinks, the flip-flops of its domain and the 18 clock pins (``clk0`` and ``clk1``) of the nine macros, which are balanced together with the flip-flops.
@@ -172,7 +172,7 @@ The minimum lengths cover every clock, pipeline and handshake that each reset mu
 While ``rst_n`` is low, and for two ``clk`` edges after it rises, the sample and re-arm inputs are ignored.
 While either reset is low the register port accepts no request, and a request held across a reset is served after both have risen.
 While ``scan_mode`` is high the synchronizers pass the reset pins straight through, so the resets must stay high while the chains shift.
-Each reset pin is bounded to 12.5 ns to its synchronizers and has no hold check.
+Each reset pin is bounded to 11.111 ns to its synchronizers and has no hold check.
 
 Modes
 =====
@@ -182,7 +182,7 @@ Modes
    ======  ===========  =============  ==========  ===========  ======================
    Mode    ``scan_en``  ``scan_mode``  ``clk``     ``reg_clk``  Constraints
    ======  ===========  =============  ==========  ===========  ======================
-   func    0            0              12.5 ns     40 ns        constraints/func.sdc
+   func    0            0              11.111 ns   40 ns        constraints/func.sdc
    shift   1            1              40 ns       40 ns        constraints/shift.sdc
    ======  ===========  =============  ==========  ===========  ======================
 
@@ -193,6 +193,8 @@ A capture cycle (``scan_en`` low with ``scan_mode`` high) has no constraint file
 
 The budgets are external delays against the clock at the block's mean insertion delay, with a minimum of 0 ns.
 For an input they are the time that the chip takes after the edge, and for an output the time that the chip needs before the next edge.
+In func they are the neighbours' own delays in ns, so at 90 MHz the block keeps 5.511 ns of the sample port's period and 3.011 ns of the handoff port's, 1.389 ns less than at 80 MHz.
+A block closed at 90 MHz meets 80 MHz with release 1.0's budgets, since every path gains the same 1.389 ns there.
 
 .. list-table:: Port budgets (constraints/interfaces.sdc with each mode's values)
    :header-rows: 1
@@ -204,11 +206,11 @@ For an input they are the time that the chip takes after the edge, and for an ou
      - shift
    * - ``sample_*`` in
      - ``clk``
-     - 5.6 ns (45%)
+     - 5.6 ns, 5.511 ns inside
      - 18.0 ns (45%)
    * - ``handoff_rearm`` in, the other ``handoff_*`` out
      - ``clk``
-     - 8.1 ns (65%)
+     - 8.1 ns, 3.011 ns inside
      - 26.0 ns (65%)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
      - ``reg_clk``
@@ -224,13 +226,13 @@ For an input they are the time that the chip takes after the edge, and for an ou
      - 20 ns (50%)
    * - ``rst_n``, ``reg_rst_n`` in
      - own clock
-     - 0 ns, and 12.5 ns to the synchronizers
-     - 0 ns, and 12.5 ns to the synchronizers
+     - 0 ns, and 11.111 ns to the synchronizers
+     - 0 ns, and 11.111 ns to the synchronizers
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output loaded with 10 fF, and the slew limit is 1.5 ns throughout.
 The uncertainty is 375 ps for setup and 50 ps for hold on both clocks in both modes.
 Cell and wire delays carry a derate of 5% (0.95 early and 1.05 late), and the SRAM timing arcs 10% (0.90 and 1.10).
-Every path between ``clk`` and ``reg_clk`` is bounded to 12.5 ns and has no hold check.
+Every path between ``clk`` and ``reg_clk`` is bounded to 11.111 ns, one func period, in both modes, and has no hold check.
 The shared interfaces.sdc, which both mode files source, reads the sign-off command's SDC helper to find the register whose clock arrives nearest the mean.
 The hand-off SDC names that register's clock pin and needs no helper.
 

@@ -13,7 +13,7 @@ Ports
    =========================  =====  ====  ===========  ==================================================
    Port                       Dir    Bits  Clock        Function
    =========================  =====  ====  ===========  ==================================================
-   ``clk``                    in     1                  core clock, 80 MHz
+   ``clk``                    in     1                  core clock, 90 MHz (80 MHz before release 1.2)
    ``rst_n``                  in     1     async        core reset, active low
    ``sample_valid``           in     1     ``clk``      a sample is present
    ``sample_first``           in     1     ``clk``      the sample is the first of a burst

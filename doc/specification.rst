@@ -6,7 +6,8 @@ Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-cross
 It captures 8-bit I/Q detector samples in bursts, transforms each frame of 256 samples, multiplies the frame spectrum by the conjugate spectrum of a code segment shifted by a Doppler bin, transforms the product back and searches the correlation for peaks.
 After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
 
-The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 80 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
+The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 90 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
+Releases 1.0 and 1.1 are the 80 MHz grade of the same function (see Speed grade).
 Ports and registers are given in the Bodensee-ACQ interface document.
 The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
 The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
@@ -331,17 +332,41 @@ In the first round, and whenever no bank is done, fill writes a free bank.
 At the end of a sweep detect reads the last done banks with no fill behind it.
 One spare bank is enough at every lane count, because a lane that finishes waits for a filled bank (at most 14 cycles in the second round) rather than taking one that fill is still writing.
 
+Speed grade
+===========
+
+From release 1.2 the block runs ``clk`` at 90 MHz (11.111 ns) at ss_100C_1v60 in func, which takes a sweep of 17,019 cycles from 213 us to 189 us.
+Releases 1.0 and 1.1 are the 80 MHz grade (12.5 ns) of the same RTL function.
+The period is one setting, ``func_clk_period`` in ``constraints/grade.sdc``, which the mode constraints, the layout's constraints, the crossing and reset bounds, the testbench runs of the make targets and the power report take, and ``design.json`` repeats it for sign-off.
+
+The port delays are the neighbours' own, so they stay in ns, and each mode binds the tighter of the stated delay and its share of the period.
+The uncertainty (375 ps setup, 50 ps hold) and the derates (5%, 10% on the SRAMs) are absolute, so every func budget inside the block shrinks by the same 1.389 ns.
+
+.. table:: Port budgets in func at ss
+
+   ==================  =============  =================  ==================
+   Port                Stated delay   Inside at 90 MHz   Inside at 80 MHz
+   ==================  =============  =================  ==================
+   sample inputs       5.6 ns         5.511 ns           6.9 ns
+   handoff inputs      8.1 ns         3.011 ns           4.4 ns
+   handoff outputs     8.1 ns         3.011 ns           4.4 ns
+   register port       20 ns          20 ns on reg_clk   20 ns on reg_clk
+   ==================  =============  =================  ==================
+
+In shift the sample port keeps 45% and the handoff port 65% of the 40 ns period, as before.
+A layout closed at 90 MHz also meets 80 MHz with the budgets of release 1.0, because every internal path and every port path gains the same 1.389 ns there, and hold does not depend on the period.
+
 Clocks and resets
 =================
 
 .. table:: Clocks
 
-   ===========  =======  ========  ========
-   Clock        Port     func      shift
-   ===========  =======  ========  ========
-   ``clk``      west     12.5 ns   40 ns
-   ``reg_clk``  south    40 ns     40 ns
-   ===========  =======  ========  ========
+   ===========  =======  ==========  ========
+   Clock        Port     func        shift
+   ===========  =======  ==========  ========
+   ``clk``      west     11.111 ns   40 ns
+   ``reg_clk``  south    40 ns       40 ns
+   ===========  =======  ==========  ========
 
 The clocks are asynchronous to each other.
 The register-port domain holds only the port's handshake and its captured request and response registers.
@@ -384,7 +409,7 @@ Modes and scan
    ======  ===========  =============  ==========  ==============
    Mode    ``scan_en``  ``scan_mode``  ``clk``     ``reg_clk``
    ======  ===========  =============  ==========  ==============
-   func    0            0              12.5 ns     40 ns
+   func    0            0              11.111 ns   40 ns
    shift   1            1              40 ns       40 ns
    ======  ===========  =============  ==========  ==============
 
@@ -439,7 +464,7 @@ The faces of the macros carry these pins (from their LEFs, unrotated):
 
 The north row is unrotated (R0) and the south row mirrored (MX), so that every bottom face looks into the centre band, where the write and read-address registers sit.
 Read data leave at the top face and are registered in the half cycle after the read, which costs them the way round the macro, since met1 to met4 are blocked over it.
-The half cycle (6.25 ns less uncertainty and derates, about 5.6 ns) must hold the macro's clock-to-output and up to about 1.6 mm of wire, and ``make transport`` reports it for every macro.
+The half cycle (5.556 ns less uncertainty and derates, about 4.9 ns) must hold the macro's clock-to-output and up to about 1.6 mm of wire, and ``make transport`` reports it for every macro.
 Each top edge is set 0.8 um above a multiple of 6.9 um.
 The rule is empirical and comes from the sign-off command's notes on flow traps (``signoff help closing``, section sky130hd at size), where this alignment routed and offsets of 2.5 and 3.6 um overflowed.
 It places no pin on a track, and the router reaches the pins off the tracks.
@@ -487,7 +512,7 @@ Transport
 ---------
 
 A macro's read register has one cycle to reach its client through the (``LANES + 1``):1 multiplexer, and a client has one cycle to reach a macro's write and address registers.
-At 12.5 ns less 0.375 ns of uncertainty and 5% derates this allows about 3 mm of buffered wire at ss, with about 1 ns of logic, and the late kit adds 8 to 12% to the wire capacitance.
+At 11.111 ns less 0.375 ns of uncertainty and 5% derates this allows about 2.5 mm of buffered wire at ss, with about 1 ns of logic, and the late kit adds 8 to 12% to the wire capacitance.
 The longest path is therefore checked at placement and after routing by ``make transport``, which reports the worst slack at ss in func of each macro's half-cycle read, read transport and write transport, and of the port paths, with the distance between the path's ends.
 
 .. table:: Transport at ss in func (flow run ``outline-1``; slack in ns, distance between the path's ends in um)
