@@ -6,6 +6,7 @@ The plan was reviewed before design work by readers who had only the requirement
 A second reading of the plan and the requirements added S1 to S4.
 A reading of the changed floorplan (the ring in the centre band at five lanes) added F1 to F4, and a reading of the specification's floorplan as built, by a reader with only the requirements and that section, added F5 to F9.
 A reading of the power section of release 1.1, for operation, limits and mode changes, and budgets, added P1 to P4.
+A reading of the speed-grade section of release 1.2 added G1 to G5, which that reading numbered S1 to S5.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table:: Findings
@@ -162,6 +163,41 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - medium
      - The new insertion is published as an integration change with the views, and the ports are checked against it at both corners
      - doc/integration.rst and the README give release 1.0's and 1.1's insertion; the views' timing at the ports
+
+.. list-table:: Findings of the speed grade (release 1.2)
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A closure at +0.3 ns leaves the ECO, whose script reads 0.38 to 0.49 ns less than sign-off after the swaps, a setup repair of the product ends near the limit, with few changes left under the 10% cap and little power under the goal
+     - high
+     - Closure keeps at least 0.6 ns of setup at ss in func by sign-off, as P2 set for release 1.1
+     - ECO record at 90 MHz (runs/eco.rst, release 1.2): script and sign-off figures at each round, changed share, power of both variants
+   * - G2
+     - No lever saves power, and a tree capped at release 1.0's energy lets the tree draw 1.7 mW more than 1.1's, so closure lands near 110 mW and the ECO near 113 mW
+     - high
+     - The tree is capped at release 1.1's energy per cycle (10.5 mW at 90 MHz), and the recovery is planned from 108.1 mW to at most 106 mW at closure
+     - Power by class and unit of each layout by the sign-off power check (runs/speed.rst, runs s0, b1, b4); power by sign-off at closure and after the ECO
+   * - G3
+     - Products accepted at +0.3 ns at placement lose the tree's skew and the routed wires and reach sign-off near zero
+     - high
+     - An end keeps at placement the closure margin, the skew target and the loss from placement to routing measured on the same ends in release 1.1; the tree and the paths are judged together at the tree stage
+     - ``make endpoints``: worst ends by class at placement, the tree stage and routed for each run (runs/speed.rst)
+   * - G4
+     - Func port budgets as shares of the period give the block only 0.6 ns of the decimator's time and 0.878 ns of the loops'
+     - high
+     - Each mode binds the tighter of the stated delay and its share: func keeps 5.6 ns and 8.1 ns (5.511 ns and 3.011 ns inside), shift 45% and 65%
+     - Sign-off port budgets in func and shift; the clock report's port registers against the mean (``final_ports.rpt``)
+   * - G5
+     - The cell ceiling of 78,000 with the command's size ratio of 1.5 lets synthesis reach three times the requirements' 39,000 cells
+     - low
+     - Not taken: the ceiling is twice the level's estimate, unchanged since release 1.0, and the macros' presence is held by the macro, layout and equivalence checks rather than by the cell count
+     - None for release 1.2
 
 The reviewers found sound: macro area and the 4-lane outline, pin counts per edge, the half-cycle SRAM read (5.875 ns available), the handoff port budget (about 3.5 ns after uncertainty, setup and skew), the in-place dependency distance (128 slots or more in both orders), overlap-save lags and code addressing, bank ownership without deadlock, the handoff latency, and the IR estimate (under 10 mV at 110 mA against 54 mV).
 

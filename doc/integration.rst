@@ -111,7 +111,7 @@ Each SRAM port has a clock gate of its own (``sdlclkp``) beside its clock pin, w
 With the unit and register gates, ``clk`` has 79 clock gates, each with ``scan_en`` as test enable, so every register is clocked in shift.
 ``reg_clk`` has a tree of its own to the 83 flip-flops of the register port, one gate of which holds the captured request.
 Both trees use only the clock buffers ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, which the late kit release keeps.
-The routed final.def of release 1.1 holds 780, 306 and 128 of them, where release 1.0 held 95, 228 and 354.
+The routed final.def of release 1.2 holds 116, 198 and 232 of them, where release 1.1 held 780, 306 and 128 and release 1.0 held 95, 228 and 354.
 
 .. table:: Insertion delay and skew in ns (final_clocks.rpt, routed, extracted with the kit's max rules at ss and min rules at ff, without derates)
 
@@ -123,14 +123,18 @@ The routed final.def of release 1.1 holds 780, 306 and 128 of them, where releas
    ``clk``      1.1      ss      4.611   4.904   5.160   0.549   4.900        0.185
    ``clk``      1.0      ff      1.481   1.539   1.568   0.087   1.521        0.083
    ``clk``      1.1      ff      1.644   1.742   1.822   0.178   1.730        0.080
+   ``clk``      1.2      ss      3.403   3.726   3.881   0.478   3.625        0.246
+   ``clk``      1.2      ff      1.216   1.332   1.381   0.164   1.280        0.113
    ``reg_clk``  1.0      ss      0.797   0.814   0.827   0.030                0.143
    ``reg_clk``  1.1      ss      1.187   1.201   1.212   0.025                0.097
    ``reg_clk``  1.0      ff      0.297   0.306   0.313   0.016                0.066
    ``reg_clk``  1.1      ff      0.423   0.430   0.439   0.016                0.043
+   ``reg_clk``  1.2      ss      1.461   1.471   1.484   0.023                0.083
+   ``reg_clk``  1.2      ff      0.512   0.523   0.530   0.018                0.039
    ===========  =======  ======  ======  ======  ======  ======  ===========  =========
 
 The report gives the same figures in func and in shift, because both modes use the same trees.
-Release 1.0 is from flow run ``outline-1`` and release 1.1 from the layout of commit a83d43f.
+Release 1.0 is from flow run ``outline-1``, release 1.1 from the layout of commit a83d43f and release 1.2 from flow run ``b4`` (runs/speed.rst).
 The port budgets below are taken against the clock at the block's mean insertion delay.
 They hold when the chip's tree delivers the edge to the block's clock pin one mean insertion delay ahead of the neighbouring registers, as for a macro with that insertion delay on its clock pin.
 
@@ -139,6 +143,9 @@ They hold when the chip's tree delivers the edge to the block's clock pin one me
    The insertion delay changed from release 1.0 to 1.1: ``clk`` by +0.660 ns at ss (4.244 to 4.904 ns) and +0.203 ns at ff (1.539 to 1.742 ns), ``reg_clk`` by +0.387 ns at ss and +0.124 ns at ff.
    A chip tree planned for release 1.0 must deliver the clocks that much earlier, or its neighbouring registers see the block's port registers launch later by the difference.
    The sample, handoff and register ports were checked at both corners against the new mean insertion by the sign-off run of release 1.1, and the hand-off views carry it.
+   Release 1.2 changes it again: ``clk`` by -1.178 ns at ss (4.904 to 3.726 ns) and -0.410 ns at ff (1.742 to 1.332 ns) against release 1.1, and by -0.518 ns and -0.207 ns against release 1.0.
+   ``reg_clk`` moves by +0.270 ns at ss and +0.093 ns at ff against release 1.1.
+   The handoff registers stand at the east edge beside their pins, and their clocks arrive up to 0.31 ns before the mean at ss.
 
 The timing models start their arcs at the clock pins, so they contain this delay.
 
