@@ -36,7 +36,9 @@ Scan shift simulation
 
 The check first traces the chains in the final netlist.
 It follows every ``SCD`` pin back to the ``Q`` that drives it, through buffers and inverters, and each chain end to its port.
-The port gates are found by their function, an AND or NAND with ``scan_mode`` on one input, because repair may remap them under other names.
+The port gates are found by their function, a two-input AND, NAND, OR or NOR (with or without one inverted input) that ANDs ``scan_mode``, not its complement, with the chain's data once every inversion is counted, because repair may remap them under other names.
+In the layout of release 1.2, repair remapped the gate of ``scan_in[5]`` into a ``nor2b_2`` fed with the inverted ``scan_mode``, which the check first refused.
+With ``scan_mode`` itself on that gate's inverted input (a gate that passes data only outside scan mode), the check fails with four misses, chain 5 among them.
 Chain ``k`` must run from ``scan_in[k]`` to ``scan_out[k]``, and every scan flip-flop must lie on exactly one chain.
 Chains 0 to 6 must be clocked by ``clk`` alone and chain 7 by ``reg_clk`` alone, with clock gates passed through.
 Each traced length must equal the stitch report, and the positions of the reset synchronizer flip-flops are printed.

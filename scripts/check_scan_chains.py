@@ -17,7 +17,18 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df\w+_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d\d|probe_p|probec_p)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
-PORT_GATE = re.compile(r"^sky130_fd_sc_hd__(n?)and2_\d+$")
+PORT_GATE = re.compile(r"^sky130_fd_sc_hd__(n?and2b?|n?or2b?)_\d+$")
+# each two-input form as an AND of its inputs: the inversion on each input pin and on the output
+GATE_FORMS = {
+    "and2": ({"A": 0, "B": 0}, 0),
+    "nand2": ({"A": 0, "B": 0}, 1),
+    "nor2": ({"A": 1, "B": 1}, 0),
+    "or2": ({"A": 1, "B": 1}, 1),
+    "and2b": ({"A_N": 1, "B": 0}, 0),
+    "nand2b": ({"A_N": 1, "B": 0}, 1),
+    "nor2b": ({"A": 1, "B_N": 0}, 0),
+    "or2b": ({"A": 1, "B_N": 0}, 1),
+}
 OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 
 
@@ -119,14 +130,19 @@ def main():
         miss(f"{len(flops) - len(scan_flops)} flip-flops without scan, first {sorted(set(flops) - scan_flops)[0]}")
 
     # port gates, found by function because repair may remap them
+    # A port gate ANDs scan_mode with the data: its mode input must be scan_mode, not its complement,
+    # once the gate's own input inversion is counted.
     def port_gate(name):
         match = PORT_GATE.match(netlist.masters.get(name, "")) if name else None
         if not match:
             return None
-        sources = {pin: netlist.source(netlist.pins[name].get(pin, "")) for pin in ("A", "B")}
-        for mode_pin, data_pin in (("A", "B"), ("B", "A")):
-            if sources[mode_pin][:2] == (None, "scan_mode") and sources[mode_pin][2] % 2 == 0:
-                return sources[data_pin], 1 if match.group(1) else 0
+        polarity, output_inversion = GATE_FORMS[match.group(1)]
+        sources = {pin: netlist.source(netlist.pins[name].get(pin, "")) for pin in polarity}
+        for mode_pin, data_pin in (tuple(polarity), tuple(polarity)[::-1]):
+            mode_name, mode_net, mode_inversions = sources[mode_pin]
+            if (mode_name, mode_net) == (None, "scan_mode") and (mode_inversions + polarity[mode_pin]) % 2 == 0:
+                data = sources[data_pin]
+                return (data[0], data[1], data[2] + polarity[data_pin]), output_inversion
         return None
 
     # links from each Q, or chain input, to the SCD or chain output that it feeds
