@@ -183,8 +183,10 @@ proc port_driver {name} {
     return NULL
 }
 
+# A port gate is any two-input AND form, since repair remaps them (a nor2b with an inverted scan_mode
+# at 90 MHz). The polarity is traced by the scan chain check of the netlist.
 proc gated_by_scan_mode {inst} {
-    if {$inst eq "NULL" || ![regexp {__and2} [[$inst getMaster] getName]]} {
+    if {$inst eq "NULL" || ![regexp {__(n?and2b?|n?or2b?)_\d+$} [[$inst getMaster] getName]]} {
         return 0
     }
     foreach iterm [$inst getITerms] {

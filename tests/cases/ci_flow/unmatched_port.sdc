@@ -1,4 +1,5 @@
-set clk_period 12.5
+source constraints/grade.sdc
+set clk_period $func_clk_period
 set reg_clk_period 40.0
 source constraints/clocks.sdc
 
