@@ -21,9 +21,9 @@ POWER_RUN = LEF_FILES="$(CHECK_LEFS)" POWER_DEF=$(POWER_DEF) POWER_STAGE=$(POWER
 # minutes on one thread, so the netlist is built with Verilator itself, as sign-off does. The model
 # runs on one thread, which took 29 minutes on the shared machine, where four threads took 37.
 # Verilator 5.046 stops with an internal error (V3Localize) on the testbench's clock loop, whose
-# delay is a plusarg period, once the design is traced. Its optimizations are switched off (-O0),
-# which passes and runs the RTL workload about three times slower.
-POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) -O0 \
+# delay is a plusarg period, once the design is traced. Its optimizations are switched off (-O0)
+# except module inlining, without which the netlist's C++ grows too large to compile in hours.
+POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) -O0 -finline \
 	--x-initial unique --x-assign unique --trace-saif --trace-underscore
 
 $(POWER_DIR)/inputs.sha256: FORCE
