@@ -74,20 +74,22 @@ The power and the static IR drop are taken at tt_025C_1v80 with the activity of 
 Every macro is taken at 5 mW, the assumption of the sign-off limits, on top of what its typical Liberty states.
 Both figures are estimates, because the SRAMs have typical-only models and the activity comes from a run without cell delays, which leaves out glitch power.
 
-.. table:: Power and IR drop (sign-off runs ``power-2 base`` and ``power-2 eco`` of release 1.1)
+.. table:: Power and IR drop at 90 MHz (sign-off runs ``b4 base`` and ``b4 eco`` of release 1.2)
 
    ==============================  ====================  ====================  ==========================
    Figure                          Closure               ECO                   Source
    ==============================  ====================  ====================  ==========================
-   Power in the workload           101.1 mW (estimate)   103.7 mW (estimate)   power/instances.tsv
+   Power in the workload           105.6 mW (estimate)   108.8 mW (estimate)   power/instances.tsv
                                                                                and the assumed power
    Assumed macro power             45 mW (9 x 5 mW)      45 mW                 ``[power]`` of the limits
-   Current on each rail            about 56 mA at 1.8 V  about 58 mA           power over the supply
-   Worst drop, VDD                 4.45 mV, 0.25%        4.66 mV, 0.26%        ir/VDD.log
-   Average drop, VDD               2.69 mV               2.79 mV               ir/VDD.log
+   Current on each rail            about 59 mA at 1.8 V  about 60 mA           power over the supply
+   Worst drop, VDD                 4.68 mV, 0.26%        4.93 mV, 0.27%        ir/VDD.log
+   Worst drop, VSS                 4.79 mV, 0.27%        4.92 mV, 0.27%        ir/VSS.log
    Limit                           3% on each rail       3% on each rail       sign-off limits
    ==============================  ====================  ====================  ==========================
 
+The workload runs at the grade's period of 11.111 ns.
+Release 1.1 drew 101.1 mW at 80 MHz (103.7 mW after its ECO) with a worst drop of 0.26%, and the same RTL at 90 MHz on release 1.1's flow drew 107.8 mW (runs/speed.rst).
 Release 1.0 drew 123 mW (126 mW after its ECO) with a worst drop of 0.29%; runs/power.rst gives the gain of each change.
 
 The drop is computed with ideal supplies at the 132 VDD and 134 VSS pin shapes.
@@ -335,30 +337,31 @@ The ECO takes it on the closed database, so the outline, the pins, the macros, t
 - Antennas are repaired after detailed routing with bridges and the kit's diode cell, and nets left over on met4 are routed again below it, so that no gate with an open output is added.
 - The filler cells and metal fill are put back before each round is timed.
 
-.. table:: Closure and ECO, slack in ns (sign-off runs ``outline-1`` of release 1.0 and ``power-2`` of release 1.1)
+.. table:: Closure and ECO, slack in ns (sign-off runs ``outline-1`` of release 1.0, ``power-2`` of release 1.1 at 80 MHz and ``b4`` of release 1.2 at 90 MHz)
 
-   ==============================  ==========  ==========  ==========  ==========
-   Figure                          1.0         1.0 ECO     1.1         1.1 ECO
-   ==============================  ==========  ==========  ==========  ==========
-   setup, func, ss_100C_1v60       +0.937      +0.756      +0.869      +0.781
-   setup, func, ff_n40C_1v95       +3.149      +3.102      +3.239      +3.195
-   setup, shift, ss_100C_1v60      +1.597      +1.331      +1.655      +1.354
-   setup, shift, ff_n40C_1v95      +8.655      +8.560      +8.599      +8.464
-   hold, ss_100C_1v60              +0.394      +0.405      +0.425      +0.443
-   hold, ff_n40C_1v95              +0.127      +0.130      +0.115      +0.119
-   power in the workload (mW)      123         126         101.1       103.7
-   IR drop, worst rail             0.29%       0.30%       0.25%       0.26%
-   placed cells                    33,304      33,304      34,418      34,420
-   changed instances                           7.58%                   7.71%
-   moved instances                             1,849                   1,904
-   banned instances                2,523       0           2,649       0
-   ==============================  ==========  ==========  ==========  ==========
+   ==============================  =========  =========  =========  =========  =========  =========
+   Figure                          1.0        1.0 ECO    1.1        1.1 ECO    1.2        1.2 ECO
+   ==============================  =========  =========  =========  =========  =========  =========
+   setup, func, ss_100C_1v60       +0.937     +0.756     +0.869     +0.781     +0.985     +0.617
+   setup, func, ff_n40C_1v95       +3.149     +3.102     +3.239     +3.195     +2.129     +2.130
+   setup, shift, ss_100C_1v60      +1.597     +1.331     +1.655     +1.354     +1.991     +1.777
+   setup, shift, ff_n40C_1v95      +8.655     +8.560     +8.599     +8.464     +7.832     +7.754
+   hold, ss_100C_1v60              +0.394     +0.405     +0.425     +0.443     +0.454     +0.438
+   hold, ff_n40C_1v95              +0.127     +0.130     +0.115     +0.119     +0.080     +0.072
+   power in the workload (mW)      123        126        101.1      103.7      105.6      108.8
+   IR drop, worst rail             0.29%      0.30%      0.25%      0.26%      0.27%      0.27%
+   placed cells                    33,304     33,304     34,418     34,420     34,721     34,723
+   changed instances                          7.58%                 7.71%                 9.62%
+   moved instances                            1,849                 1,904                 2,409
+   banned instances                2,523      0          2,649      0          3,337      0
+   ==============================  =========  =========  =========  =========  =========  =========
 
 Closure is timed on the installed kit and the ECO at the late kit's wire capacitance, both by sign-off with extracted wires, and hold is the same in func and shift.
 The slacks of paths that touch a macro, the power and the IR drop are estimates.
 The changed share counts added, removed and resized cells, antenna diodes included, against the placed cells, and its limit is 10%.
 In release 1.1 the ECO resized the 2,649 banned cells and three others and added two buffers, and its antenna repair used 39 bridges and no diode.
-In release 1.1 the ECO's clock insertion delay at ss is 4.789 to 5.372 ns (skew 0.582 ns) and at ff 1.705 to 1.891 ns (skew 0.187 ns), from eco_clocks.rpt at the late kit's rules; in release 1.0 it was 4.199 to 4.455 ns and 1.519 to 1.608 ns.
+In release 1.2 it resized the 3,337 banned cells and three buffers and added two buffers, 9.62% of the instances against the 10% cap, and its antenna repair needed no diode.
+In release 1.1 the ECO's clock insertion delay at ss is 4.789 to 5.372 ns (skew 0.582 ns) and at ff 1.705 to 1.891 ns (skew 0.187 ns), from eco_clocks.rpt at the late kit's rules; in release 1.0 it was 4.199 to 4.455 ns and 1.519 to 1.608 ns, and in release 1.2 it is 3.533 to 3.989 ns (skew 0.455 ns) and 1.260 to 1.421 ns (skew 0.160 ns).
 
 Open items
 ==========

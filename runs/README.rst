@@ -220,3 +220,83 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - 361,702
      - eco.rst (103.7 mW)
+   * - s0 (90 MHz start)
+     - e3d03ef
+     - route
+     - +0.10
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 
+     - speed.rst: 1.1's RTL and flow at 11.111 ns; 107.8 mW
+   * - a3 to a7
+     - 68e695e
+     - tree stage
+     - +0.53 to +1.05 at the tree stage
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - speed.rst: synthesis margins, a5 taken
+   * - b1
+     - b192c4f
+     - route
+     - +0.05
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 
+     - speed.rst: a lane's sums lost 1.09 ns to detours; 106.4 mW
+   * - b2
+     - b192c4f with repair at 0.8 ns
+     - global route
+     - +1.01 at the tree stage
+     - 0
+     - 
+     - 1
+     - 
+     - 
+     - repair at 0.8 ns; one met3 edge over in lane 1
+   * - b3
+     - da7cd6a without the port hold margin
+     - route
+     - +0.26
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 
+     - speed.rst: density 0.50; handoff_rearm binds
+   * - b4
+     - ecc0d5c
+     - route
+     - +0.82
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 
+     - speed.rst: tree for depth and skew, port hold margin
+   * - sign-off b4 base
+     - ecc0d5c
+     - sign-off (record)
+     - +0.985
+     - 0
+     - +0.080
+     - 0
+     - 
+     - 338,240
+     - speed.rst (105.62 mW)
+   * - sign-off b4 eco
+     - ecc0d5c
+     - sign-off (record)
+     - +0.617
+     - 0
+     - +0.072
+     - 0
+     - 
+     - 356,920
+     - eco.rst (108.84 mW)

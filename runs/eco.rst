@@ -121,6 +121,34 @@ Not run
 
 Paths into the SRAMs rest on their typical-only timing views and are estimates, as at closure.
 
+Release 1.2
+===========
+
+The ECO was run again, unchanged, on the closed layout of release 1.2 (run b4, 90 MHz), whose closure keeps +0.985 ns of setup at ss in func by sign-off, above the 0.6 ns of review rows P2 and G1.
+The faster products of 1.2's synthesis use more of the four-input cells that the late kit bans, so the ECO swapped 3,337 of them to drive 2 (3,340 resized in all with three buffers of the slew repair) and added two ``buf_4`` in one round.
+
+.. table:: ECO of release 1.2 (eco_run.log, and the sign-off runs of b4)
+
+   ==============================  ==============  ==============  ==============
+   Figure                          ECO script      Sign-off,       Sign-off,
+                                   round 1         closure         ECO
+   ==============================  ==============  ==============  ==============
+   setup, func, ss_100C_1v60       +0.320          +0.985          +0.617
+   setup, shift, ss_100C_1v60      +0.913          +1.991          +1.777
+   hold, ff_n40C_1v95              +0.101          +0.080          +0.072
+   hold, ss_100C_1v60              +0.458          +0.454          +0.438
+   power in the workload (mW)                      105.62          108.84
+   cells changed                   3,342                           3,342
+   changed share                                                   9.62%
+   moved instances                                                 2,409
+   banned instances                                3,337           0
+   ==============================  ==============  ==============  ==============
+
+The script timed the closed layout at the late kit's RC at +0.522 ns, the swapped layout on the old wires at +0.363 ns and the routed round at +0.320 ns, 0.30 ns below sign-off, and it kept its margin without a setup repair.
+The antenna repair after the reroute found 35 violations and cleared them without a diode.
+The changed share of 9.62% is near the cap of 10%, with 130 changes left, because synthesis at high effort chose 3,337 banned cells where release 1.1 had 2,649 (a22oi_1 1,559, o22ai_1 1,476, o211ai_1 99, a31oi_1 95, a211oi_1 95, o31ai_1 13).
+The swaps add 3.2 mW, and the ECO stays at 108.84 mW against the goal of 110 mW.
+
 Release 1.1
 ===========
 

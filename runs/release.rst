@@ -1,4 +1,53 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 is commit 8585a3b, the 90 MHz grade of release 1.1's RTL (runs/speed.rst).
+It closes ``clk`` at 11.111 ns with +0.985 ns of setup at ss in func by sign-off, and draws 105.62 mW in the workload at closure and 108.84 mW after the ECO, against the goal of 110 mW.
+Later commits change the run records, the README files, the figures of the integration notes and the power report's build options (``tools/power.mk``, not part of ``make`` or ``make signoff``).
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` was run once in a fresh clone of commit 8585a3b with an empty build folder, beside a CI run.
+It rebuilt synthesis, the layout through GDS, the hand-off views, the ECO and its views, judged both variants and ran the project's own checks on both databases.
+
+It took 62 minutes 20 seconds. The wrapper that timed it kept no exit code, but make reported no failed target, and its last lines are the two sign-off verdicts below.
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 903 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so ``lock`` was not applicable there.
+The power goal passed for both variants (105.62 and 108.84 mW), and every figure equalled runs/signoff.csv (setup +0.985 and +0.617 ns, hold +0.080 and +0.072 ns, 9.62% changed, 2,409 moved), so the clean rebuild reproduced the recorded layouts of run b4.
+Setup in shift at ss was +1.991 and +1.777 ns, hold at ss +0.454 and +0.438 ns, the worst drop 0.27% (4.79 and 4.93 mV), and DRC, LVS, antennas and routing were clean in both.
+Coverage was 100% of lines and 99.78% of branches, and 26 of 30 and 18 of 20 mutants were caught.
+
+The own checks passed on both databases in the same run: scan shift through the eight chains (727 flip-flops on each of seven, 83 on the ``reg_clk`` chain, 0 mismatches), handoff latency 8 cycles on the RTL and both netlists, the X check of the RTL and both netlists (4,400 checks each), starting utilization 45.78%, the floorplan and scan check (124 checks, 0 misses) and the banned count (0 in the ECO, 3,337 in the closed layout).
+
+Two earlier clean runs of the release candidates were stopped, because the project's own checks refused the layout: repair had remapped the scan port gate of ``scan_in[5]`` into a ``nor2b_2`` fed with an inverted ``scan_mode``, which the scan chain trace and the floorplan check did not take as an AND.
+Both checks now take any two-input AND form, and the scan chain trace still fails when that gate is fed with ``scan_mode`` uninverted (doc/checks.rst).
+The bad constraint cases of the layout check had kept the period of 12.5 ns without the grade's setting, which CI's ``ci-flow-test`` found.
+
+Release runs
+============
+
+``signoff run signoff/bodensee_acq.toml --release`` is run for each variant in the working checkout, where the locked limits lie beside it, on the layouts that ``make`` built there from the same flow inputs, one at a time with nothing else running.
+Their results are added here when they end.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit 8585a3b with an empty ``HOME`` and a minimal ``PATH`` passed all six steps in 24 minutes, beside the clean ``make signoff``.
+
+
+===========
 Release 1.1
 ===========
 
@@ -111,3 +160,93 @@ Release runs
     SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Both variants pass the release bars, with nothing open.
+
+Figures of release 1.0
+======================
+
+The README gives releases 1.1 and 1.2; release 1.0's figures moved here.
+
+.. list-table:: Targets and measured results of release 1.0
+   :header-rows: 1
+   :widths: 20 20 22 22 16
+
+   * - Target
+     - Required in 1.0
+     - 1.0 closure
+     - 1.0 ECO
+     - Run
+   * - Core clock at ss_100C_1v60
+     - 12.5 ns, setup slack >= 0
+     - +0.937 ns func, +1.597 ns shift
+     - +0.756 ns func, +1.331 ns shift
+     - sign-off ``outline-1``
+   * - Hold at ss and ff, both modes
+     - slack >= 0 with 50 ps uncertainty
+     - +0.127 ns at ff, +0.394 ns at ss
+     - +0.130 ns at ff, +0.405 ns at ss
+     - sign-off ``outline-1``
+   * - Setup uncertainty, OCV
+     - 375 ps, 5% (10% on the SRAMs)
+     - in the SDC, sdc check passes
+     - the same SDC
+     - sign-off ``outline-1``
+   * - Sample, handoff and register port budgets
+     - 5.6 ns, 8.1 ns, 20 ns (45% and 65% in shift)
+     - slack check passes
+     - slack check passes
+     - sign-off ``outline-1``
+   * - Sweep time at 5 lanes
+     - 22,000 x 4 / LANES = 17,600 cycles
+     - 17,019 cycles (goal value 21,274 against 22,000)
+     - the same RTL
+     - bench ``test=workload``
+   * - Handoff after the last detector read
+     - at most 9 cycles
+     - 8 cycles, RTL and routed netlist
+     - 8 cycles, ECO netlist
+     - ``make latency-check``, ``make checks-eco``
+   * - Starting utilization
+     - 46%
+     - 46.00%
+     - floorplan kept
+     - ``make utilization-check``
+   * - Outline
+     - about 1.4:1, wider than tall
+     - core 2,541.04 x 1,814.24 um (1.40:1), die area 4,702,510 um2 (at most 4,710,000)
+     - unchanged (frozen check)
+     - flow run ``outline-1``, sign-off goals
+   * - Placed cells
+     - about 39,000 (the requirements' estimate for four lanes); about 30,000 planned at five lanes
+     - 33,304, with clock tree, hold buffers and antenna diodes
+     - 33,304
+     - flow run ``outline-1``
+   * - Static IR drop per rail, 5 mW per SRAM
+     - at most 3%
+     - 0.29% (5.27 mV), 123 mW in the workload (estimates)
+     - 0.30% (5.48 mV), 126 mW (estimates)
+     - sign-off ``outline-1``
+   * - Signals on met1 to met4, met5 power only
+     - no signal above met4
+     - routing check passes
+     - routing check passes
+     - sign-off ``outline-1``
+   * - DRC, LVS and antennas
+     - clean
+     - DRC deck and router 0, LVS clean, no antenna violation
+     - the same
+     - sign-off ``outline-1``
+   * - Coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 99.8% lines, 99.6% branches; 28 of 30 and 18 of 20
+     - the same RTL
+     - sign-off ``outline-1``
+   * - Late kit ECO
+     - no banned cell, every target at the new RC, at most 10% of instances changed
+     - 2,523 banned cells left for the ECO
+     - 0 banned, 7.58% changed (2,523 resized), 1,849 moved
+     - sign-off ``outline-1 eco``
+   * - Power in the sustained workload at tt, 5 mW assumed per macro
+     - at most 110 mW (goal of release 1.1)
+     - 123.0 mW
+     - 125.6 mW
+     - sign-off ``outline-1``
