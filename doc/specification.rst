@@ -554,6 +554,7 @@ Changes after freeze
 --------------------
 
 Each change after freeze gives the line of the report that asked for it.
+Release 1.2 (90 MHz) changed no RTL: its levers are synthesis settings, the layout and the clock tree (runs/speed.rst).
 The power lines come from the sign-off power check of release 1.0 in the workload run at tt_025C_1v80 (lanes and banks counted together).
 Every change keeps the function, the cycle timing at the ports, the sweep time and the handoff latency.
 The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test enable, and a register moved under a gate loses its enable, which the gate's enable replaces exactly.
