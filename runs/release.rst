@@ -38,8 +38,28 @@ The bad constraint cases of the layout check had kept the period of 12.5 ns with
 Release runs
 ============
 
-``signoff run signoff/bodensee_acq.toml --release`` is run for each variant in the working checkout, where the locked limits lie beside it, on the layouts that ``make`` built there from the same flow inputs, one at a time with nothing else running.
-Their results are added here when they end.
+``signoff run signoff/bodensee_acq.toml --release`` was run for each variant in the working checkout, where the locked limits lie beside it, on the layouts that ``make`` had built there from the same flow inputs (run b4 and its ECO), one at a time with nothing else running.
+
+::
+
+    signoff run signoff/bodensee_acq.toml --release
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base run took 39 minutes 30 seconds.
+
+::
+
+    signoff run signoff/bodensee_acq.toml -D variant=eco --release
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  frozen       6 of 6 items passed, 579 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The eco run took 45 minutes 18 seconds. Both release runs passed, the lock and the power goal included.
 
 CI
 ==
