@@ -5,18 +5,40 @@ include tools/tools.mk
 all: gds picture route-picture views run-summary transport eco
 
 TOP = bodensee_acq
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-# The lane count is the RTL's own. LANES=N on the command line overrides it for a trial build, which
-# should then get build folders of its own (SYNTH_DIR, FLOW_DIR).
+# Products: the five-lane block bodensee_acq and its four-lane derivative bodensee_acq4, both from
+# the one RTL and with the top module bodensee_acq. Each has its design file, whose file list names
+# its lane-count package, its layout settings (flow/PRODUCT.mk, which include the shared
+# flow/config.mk and override it) and its build folder. 'make TARGET' builds the five-lane block,
+# 'make acq4-TARGET' (or PRODUCT=bodensee_acq4) the derivative. The kit's run-time views and the
+# late kit are shared.
+PRODUCT ?= bodensee_acq
+SHARED_BUILD ?= build
+ifeq ($(PRODUCT),bodensee_acq)
+DESIGN_FILE = design.json
+BUILD ?= $(SHARED_BUILD)
+else ifeq ($(PRODUCT),bodensee_acq4)
+DESIGN_FILE = bodensee_acq4.json
+BUILD ?= $(SHARED_BUILD)/bodensee_acq4
+else
+$(error PRODUCT is bodensee_acq or bodensee_acq4, not $(PRODUCT))
+endif
+FLOW_CONFIG = flow/$(PRODUCT).mk
+SIGNOFF_CONFIG = signoff/$(PRODUCT).toml
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+
+# The lane count is the product's file list's. LANES=N on the command line overrides it for a trial
+# build, which should then get build folders of its own (SYNTH_DIR, FLOW_DIR).
 LANES ?=
 
-BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
-KIT_DIR ?= $(BUILD)/kit
+KIT_DIR ?= $(SHARED_BUILD)/kit
 VIEWS_DIR ?= $(BUILD)/views
-LATE_KIT_DIR ?= $(BUILD)/late_kit
+LATE_KIT_DIR ?= $(SHARED_BUILD)/late_kit
+
+acq4-%:
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 $*
 
 export PDK_ROOT ?= /opt/pdk
 export PDK ?= sky130A
@@ -110,10 +132,10 @@ late-kit-test:
 FLOW_RESULTS = $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FLOW_LOGS = $(FLOW_DIR)/logs/sky130hd/$(TOP)/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/sky130hd/$(TOP)/base
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(THREADS) BUILD_ROOT=$(abspath $(BUILD)) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) KIT_DIR=$(abspath $(KIT_DIR)) $(FLOW_TOOL_VARS)
-STAGE_INPUTS = tools/tools.mk flow/config.mk flow/common.tcl flow/padding.tcl flow/late_kit_banned.txt $(wildcard constraints/*.sdc) $(KIT_VIEWS)
+STAGE_INPUTS = tools/tools.mk flow/config.mk $(FLOW_CONFIG) flow/common.tcl flow/padding.tcl flow/late_kit_banned.txt $(wildcard constraints/*.sdc) $(KIT_VIEWS)
 
 # DEF of a stage's database and its count of instances that the late kit bans
 define stage_def
@@ -343,7 +365,7 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130
 CHECK_FLOORPLAN = LEF_FILES="$(CHECK_LEFS)" openroad -exit -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOW_DIR)/place.def
-	FLOORPLAN_DEF=$< FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	FLOORPLAN_DEF=$< FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|MISS|floorplan check)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # the check must fail on a floorplan that misses its targets, and say why
@@ -368,7 +390,7 @@ check-floorplan-test: $(SRAM_LEFS)
 
 # The floorplan hook must stop on SRAM rows wider than the core. Six lanes put five banks in the
 # north row, which the core at the flow's utilization and aspect ratio can't hold.
-FIT_SETTINGS = $(shell sed -n 's/^export \(FLOORPLAN_[A-Z]*\|MACRO_[A-Z]*\) = \([0-9.]*\)$$/\1=\2/p' flow/config.mk) \
+FIT_SETTINGS = $(shell sed -n 's/^export \(FLOORPLAN_[A-Z]*\|MACRO_[A-Z]*\|RING_WEST_GAP\) = \([0-9.]*\)$$/\1=\2/p' flow/config.mk) \
 	$(shell sed -n 's/^export \(PLACE_SITE\) = \(.*\)$$/\1=\2/p' $(PLATFORM_DIR)/config.mk)
 
 floorplan-fit-test: $(SRAM_LEFS)

@@ -1,6 +1,7 @@
 {
   "top": "bodensee_acq",
   "files": [
+    "rtl/acq_lanes_5.sv",
     "rtl/acq_sync.sv",
     "rtl/acq_reset_sync.sv",
     "rtl/acq_clock_gate.sv",
@@ -75,7 +76,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/bodensee_acq.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

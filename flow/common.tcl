@@ -41,23 +41,32 @@ proc sram_roles {} {
 }
 
 # {north {insts west to east} south {insts west to east} band {insts}}
-# The south row holds the held and code memories and the last two banks, the north row the other
-# banks. The ring heads the north row while that row fits the core width. Otherwise it stands at the
-# west end of the centre band, beside the sample pins and capture, whose writes it takes, and near
-# lane 0, its only reader.
+# The arrangement rule of the specification (Floorplan), for every product and lane count: the south
+# row holds the held and code memories and the last two banks, the north row the other banks. The
+# ring heads the north row, RING_WEST_GAP from the west core edge for capture's address and select
+# registers at its port-0 face, while that row fits the core width. Otherwise it stands at the west
+# end of the centre band, beside the sample pins and capture, whose writes it takes, and near lane 0,
+# its only reader. A product's settings may set SRAM_ARRANGEMENT = band, which keeps the five-lane
+# arrangement at any width: the ring in the band, the first four banks north, and the held and code
+# memories and the other banks south.
 proc sram_arrangement {core_width} {
     set roles [sram_roles]
     set banks [expr {[dict size $roles] - 3}]
+    set in_band [expr {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "band"}]
+    if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) ni {band rule}} {
+        utl::error FLW 903 "SRAM_ARRANGEMENT is rule or band, not $::env(SRAM_ARRANGEMENT)"
+    }
+    set north_banks [expr {$in_band ? min(4, $banks - 1) : $banks - 2}]
     set north {}
-    for {set bank 0} {$bank < $banks - 2} {incr bank} {
+    for {set bank 0} {$bank < $north_banks} {incr bank} {
         lappend north [dict get $roles bank$bank]
     }
     set south [list [dict get $roles held] [dict get $roles code]]
-    for {set bank [expr {$banks - 2}]} {$bank < $banks} {incr bank} {
+    for {set bank $north_banks} {$bank < $banks} {incr bank} {
         lappend south [dict get $roles bank$bank]
     }
     set ring [dict get $roles ring]
-    if {[sram_row_width [linsert $north 0 $ring]] <= $core_width} {
+    if {!$in_band && [sram_row_width [linsert $north 0 $ring]] <= $core_width} {
         return [dict create north [linsert $north 0 $ring] south $south band {}]
     }
     return [dict create north $north south $south band [list $ring]]
@@ -96,13 +105,23 @@ proc on_sites {microns} {
     expr {ceil($microns / $site_width - 1e-6) * $site_width}
 }
 
-# narrowest core width that holds a row at the smallest channel, with a halo at either end
+# narrowest core width that holds a row at the smallest channel, with a halo at either end, or the
+# ring's west gap at the west end of a row that the ring heads
 proc sram_row_width {insts} {
     set width 0.0
     foreach inst $insts {
         set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
     }
-    expr {$width + ([llength $insts] - 1) * [on_sites $::env(MACRO_CHANNEL)] + 2 * [on_sites $::env(MACRO_HALO)]}
+    expr {$width + ([llength $insts] - 1) * [on_sites $::env(MACRO_CHANNEL)] + [sram_row_west_gap $insts] \
+        + [on_sites $::env(MACRO_HALO)]}
+}
+
+# space between the west core edge and a row's first SRAM
+proc sram_row_west_gap {insts} {
+    if {[llength $insts] && [sram_role [lindex $insts 0]] eq "ring"} {
+        return [on_sites $::env(RING_WEST_GAP)]
+    }
+    on_sites $::env(MACRO_HALO)
 }
 
 # scan twin of a flip-flop master, or NULL; sky130hd names it with a leading s (dfrtp_1, sdfrtp_1)

@@ -1,3 +1,5 @@
+# Layout settings shared by both products. Each product's own file (flow/bodensee_acq.mk,
+# flow/bodensee_acq4.mk) includes this one and overrides it, and the flow reads that file.
 export DESIGN_NAME = bodensee_acq
 export DESIGN_NICKNAME = bodensee_acq
 export PLATFORM = sky130hd
@@ -31,9 +33,7 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky
 # floorplan
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.4
-# The outline keeps the size of RTL freeze (cells 278,329 um2 and scan 32,245 um2 over 46%), so
-# later RTL changes move utilization, not the outline.
-export OUTLINE_CELL_AREA = 310574
+# Each product's settings give the cell and scan area that sizes its outline (OUTLINE_CELL_AREA).
 export FLOORPLAN_MARGIN = 10
 export MACRO_HALO = 20
 export MACRO_CHANNEL = 60

@@ -22,8 +22,8 @@ foreach row {north south} {
     foreach inst $insts {
         set widths [expr {$widths + [microns [[$inst getMaster] getWidth]]}]
     }
-    set end_gap [on_sites $halo]
-    set channel [expr {($core_right - $core_left - 2 * $end_gap - $widths) / ([llength $insts] - 1)}]
+    set west_gap [sram_row_west_gap $insts]
+    set channel [expr {($core_right - $core_left - $west_gap - [on_sites $halo] - $widths) / ([llength $insts] - 1)}]
     set site_width [microns [[place_site] getWidth]]
     set channel [expr {floor($channel / $site_width + 1e-6) * $site_width}]
     if {$channel < $::env(MACRO_CHANNEL)} {
@@ -31,7 +31,7 @@ foreach row {north south} {
     }
     utl::info FLW 931 [format "%s row channels %.1f um" $row $channel]
 
-    set x [expr {$core_left + $end_gap}]
+    set x [expr {$core_left + $west_gap}]
     foreach inst $insts {
         set width [microns [[$inst getMaster] getWidth]]
         set height [microns [[$inst getMaster] getHeight]]

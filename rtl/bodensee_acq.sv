@@ -1,5 +1,5 @@
 module bodensee_acq #(
-  parameter int LANES = 5
+  parameter int LANES = acq_lanes::LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

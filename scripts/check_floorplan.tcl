@@ -17,6 +17,10 @@ set most_utilization 52.0
 set checks 0
 set misses 0
 
+# the arrangement rule and the helpers it needs, shared with the macro placement and the pin plan;
+# the procedures below take the place of the flow's where the names are the same
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
 proc result {ok text} {
     incr ::checks
     if {$ok} {
@@ -33,11 +37,14 @@ proc um {value} {
 
 # flow settings
 
-proc read_settings {path} {
-    set settings {}
+# export lines of a settings file and of the files it includes from its own folder, later lines
+# overriding earlier ones, as make reads them
+proc read_settings {path {settings {}}} {
     set file [open $path]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        if {[regexp {^\s*include\s+\S*?([\w.]+\.mk)\s*$} $line -> included]} {
+            set settings [read_settings [file join [file dirname $path] $included] $settings]
+        } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
             while {[regexp {\$\((\w+)\)} $value -> inner] && [dict exists $settings $inner]} {
                 set value [string map [list "\$($inner)" [dict get $settings $inner]] $value]
             }
@@ -261,26 +268,6 @@ proc check_outline {} {
             $utilization $::least_utilization $::most_utilization $::target_utilization]
 }
 
-proc sram_role {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    set master [[$inst getMaster] getName]
-    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {(^|\.)u_code\.} $name]} {
-        return code
-    }
-    if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
-        if {[regexp {(^|\.)u_ring\.} $name]} {
-            return ring
-        }
-        if {[regexp {(^|\.)u_held\.} $name]} {
-            return held
-        }
-        if {[regexp {(^|\.)g_bank\[(\d+)\]\.u_bank\.} $name -> - bank]} {
-            return bank$bank
-        }
-    }
-    return ""
-}
-
 proc dbu_of {microns} {
     expr {round($microns * $::dbu)}
 }
@@ -305,16 +292,10 @@ proc macro_widths {insts} {
     return $width
 }
 
-# core width that a row needs at the least channel, with a halo at either end
-proc row_width {insts} {
-    expr {[macro_widths $insts] + ([llength $insts] - 1) * [on_sites [setting MACRO_CHANNEL]] \
-        + 2 * [on_sites [setting MACRO_HALO]]}
-}
-
 # channel that the core width leaves in a row, rounded down to whole sites
 proc row_channel {insts} {
     set core [[ord::get_db_block] getCoreArea]
-    set spare [expr {[um [$core dx]] - 2 * [on_sites [setting MACRO_HALO]] - [macro_widths $insts]}]
+    set spare [expr {[um [$core dx]] - [sram_row_west_gap $insts] - [on_sites [setting MACRO_HALO]] - [macro_widths $insts]}]
     expr {floor($spare / ([llength $insts] - 1) / [site_width] + 1e-6) * [site_width]}
 }
 
@@ -364,33 +345,35 @@ proc check_macros {} {
     result [expr {[dict exists $roles ring] && [dict exists $roles held] && [dict exists $roles code] && $banks >= 4 && $banks <= 6}] \
         "SRAMs: ring, held, code and $banks banks ([expr {$banks - 1}] lanes, 4 to 6 banks)"
 
-    # rows by role and lane count, as the macro placement builds them
-    set north {}
-    for {set bank 0} {$bank < $banks - 2} {incr bank} {
-        lappend north bank$bank
-    }
-    set south [list held code bank[expr {$banks - 2}] bank[expr {$banks - 1}]]
-    foreach row {north south} {
-        set insts {}
-        foreach role [set $row] {
-            if {[dict exists $roles $role]} {
-                lappend insts [dict get $roles $role]
-            }
-        }
-        set $row $insts
-    }
-
-    # The ring heads the north row while the row with it fits the core width, and stands at the
-    # west end of the centre band otherwise.
+    # rows by the arrangement rule that the macro placement and the pin plan use (flow/common.tcl)
     set ::band_ring ""
+    set north {}
+    set south {}
     set ring_row_width 0.0
-    if {[dict exists $roles ring]} {
-        set ring_row_width [row_width [linsert $north 0 [dict get $roles ring]]]
-        if {$ring_row_width <= $core_width} {
-            set north [linsert $north 0 [dict get $roles ring]]
-        } else {
-            set ::band_ring [dict get $roles ring]
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr macros
         }
+    }
+    if {[dict size $roles] == $macros && [dict exists $roles ring] && [dict exists $roles held] && [dict exists $roles code] && $banks >= 2} {
+        foreach name {MACRO_HALO MACRO_CHANNEL RING_WEST_GAP} {
+            set ::env($name) [setting $name]
+        }
+        if {[dict exists $::settings SRAM_ARRANGEMENT]} {
+            set ::env(SRAM_ARRANGEMENT) [setting SRAM_ARRANGEMENT]
+        }
+        set arrangement [sram_arrangement $core_width]
+        set north [dict get $arrangement north]
+        set south [dict get $arrangement south]
+        set ::band_ring [lindex [dict get $arrangement band] 0]
+        set ring [dict get $roles ring]
+        set ring_row_width [sram_row_width [expr {$::band_ring eq "" ? $north : [linsert $north 0 $ring]}]]
+        result 1 [format "SRAM rows by the arrangement rule%s: north %s, south %s, band %s" \
+            [expr {[dict exists $::settings SRAM_ARRANGEMENT] ? " (SRAM_ARRANGEMENT [setting SRAM_ARRANGEMENT])" : ""}] \
+            [lmap inst $north {sram_role $inst}] [lmap inst $south {sram_role $inst}] [lmap inst [dict get $arrangement band] {sram_role $inst}]]
+    } else {
+        result 0 "SRAM rows: the arrangement rule needs the ring, held and code memories, two banks or more and no unknown macro"
     }
 
     set soft {}
@@ -415,6 +398,13 @@ proc check_macros {} {
             result [expr {$strip >= $::least_strip - 0.01 && $strip < $widest}] \
                 [format "%s row: %s is %.1f um from the core edge (%.0f to %.1f)" $row $name $strip $::least_strip $widest]
 
+            if {$previous eq "" && [sram_role $inst] eq "ring"} {
+                set west_gap [um [expr {[$box xMin] - [$core xMin]}]]
+                set least_gap [setting RING_WEST_GAP]
+                result [expr {$west_gap >= $least_gap - 0.01 && $west_gap < $least_gap + [site_width]}] \
+                    [format "%s row: ring %s is %.1f um from the west core edge (%.0f, for capture's registers at its port-0 face)" \
+                        $row $name $west_gap $least_gap]
+            }
             if {$previous ne ""} {
                 set west [$previous getBBox]
                 set gap [um [expr {[$box xMin] - [$west xMax]}]]

@@ -1,11 +1,11 @@
 # the closed layout moved to the late kit release by ECO
 [files]
 synth = "$netlist/bodensee_acq.v"
-def = "build/eco/eco.def"
-gds = "build/eco/bodensee_acq.gds"
+def = "$eco/eco.def"
+gds = "$eco/bodensee_acq.gds"
 
 [frozen]
-start = "build/eco/start/final.def"
+start = "$eco/start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 reason = "the ECO resizes cells and adds hold buffers and antenna diodes on the closed database; ports, pins, outline, logic and the clock tree are those of the closed layout"
 
