@@ -127,7 +127,7 @@ ECO_CHECKS = FINAL_NETLIST=$(abspath $(ECO_DIR))/$(TOP).v CHECKS_DIR=$(BUILD)/ch
 
 checks-eco: $(ECO_DIR)/banned.rpt $(SRAM_MODELS)
 	$(MAKE) --no-print-directory scan-sim latency-check xcheck-netlist $(ECO_CHECKS)
-	FLOORPLAN_DEF=$(ECO_DIR)/eco.def FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(ECO_DIR)/check_floorplan.log 2>&1; \
+	FLOORPLAN_DEF=$(ECO_DIR)/eco.def FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) > $(ECO_DIR)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|MISS|floorplan check)' $(ECO_DIR)/check_floorplan.log; exit $$status
 	grep -x 'late_kit_banned 0' $(ECO_DIR)/banned.rpt
 
