@@ -2,37 +2,104 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs" build/bodensee_acq4
 
+# Steps that run side by side print their logs whole, under a lock, when they end.
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "-- $name passed"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "-- $name FAILED"
-  fi
+  local start=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  echo "$status $seconds $*" > "$logs/$name.result"
+  local verdict=passed
+  [ $status -eq 0 ] || verdict=FAILED
+  {
+    flock 9
+    echo "== $name: $*"
+    cat "$logs/$name.log"
+    echo "-- $name $verdict in $seconds s"
+  } 9> "$logs/print.lock"
+}
+
+step_passed() {
+  [ "$(cut -d' ' -f1 "$logs/$1.result" 2>/dev/null)" = 0 ]
+}
+
+not_run() {
+  local name=$1
+  shift
+  echo "not run: $*" > "$logs/$name.log"
+  echo "1 0 not run: $*" > "$logs/$name.result"
+  echo "-- $name FAILED, not run: $*"
 }
 
 # model and cases
 step model python3 -m pytest -q model
 step cases python3 model/gen_cases.py --check
 
-# RTL, testbench and mutants
-step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+# Build the shared SRAM views before the flows start, because two makes that find them missing
+# write the same files.
+step kit make kit
 
-# flow through placement, its checks and the proof against the RTL
-step flow make ci-flow
-step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test
+# Each product runs one make and one sign-off run at a time. Coverage and mutants are drawn on the
+# five-lane block only, since the RTL is shared.
+five_lanes() {
+  if step_passed kit; then
+    step flow make ci-flow THREADS=4 &
+  else
+    not_run flow "kit views missing"
+  fi
+  step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff_function &
+  wait
 
-# constraints and taps on the placed layout
-step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early
+  step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test &
+  step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early &
+  wait
+}
+
+four_lanes() {
+  if step_passed kit; then
+    step acq4-flow make acq4-ci-flow THREADS=4 &
+  else
+    not_run acq4-flow "kit views missing"
+  fi
+  step acq4-function signoff run signoff/bodensee_acq4.toml --only lock,design,bench \
+    --out build/bodensee_acq4/signoff_function &
+  wait
+
+  step acq4-early signoff run signoff/bodensee_acq4.toml --early build/bodensee_acq4/flow/place.def \
+    --out build/bodensee_acq4/signoff_early
+}
+
+five_lanes &
+four_lanes &
+wait
+
+# summary
+passed=0
+failed=0
+failures=""
+for name in model cases kit function flow flow-checks-fail early acq4-function acq4-flow acq4-early; do
+  if [ -f "$logs/$name.result" ]; then
+    read -r status seconds rest < "$logs/$name.result"
+  else
+    status=1
+    seconds=0
+  fi
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    printf '%-18s passed %6d s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    printf '%-18s FAILED %6d s\n' "$name" "$seconds"
+  fi
+done
 
 if [ $failed -ne 0 ]; then
   echo "failed steps:$failures"
