@@ -232,9 +232,15 @@ gds: $(FLOW_DIR)/$(TOP).gds
 
 # skew and insertion delay of both clocks, and the worst slacks, each mode and corner in a session
 # of its own
+# The derivative's tree is held to the insertion delay of release 1.2's and to no more buffers.
+ifeq ($(PRODUCT),bodensee_acq4)
+TREE_INSERTION_NS = 3.7
+TREE_BUFFERS = 546
+else
 TREE_INSERTION_NS = 4.2
-TREE_SKEW_NS = 0.25
 TREE_BUFFERS = 677
+endif
+TREE_SKEW_NS = 0.25
 
 define clock_report
 	rm -f $(2) $(2:clocks.rpt=slack.rpt) $(2:.rpt=_srams.rpt) $(2:clocks.rpt=gates.rpt) $(2:clocks.rpt=ports.rpt) $(2:clocks.rpt=tree.rpt)
@@ -388,8 +394,9 @@ check-floorplan-test: $(SRAM_LEFS)
 	done; \
 	echo "check-floorplan-test: the bad floorplan fails, as it must: $$(grep -c '^MISS' $(BUILD)/check_floorplan_test.log) misses"
 
-# The floorplan hook must stop on SRAM rows wider than the core. Six lanes put five banks in the
-# north row, which the core at the flow's utilization and aspect ratio can't hold.
+# The floorplan hook must stop on SRAM rows wider than the core. Six lanes put the held and code
+# memories and three banks in the south row, which the core at the flow's utilization and aspect
+# ratio can't hold.
 FIT_SETTINGS = $(shell sed -n 's/^export \(FLOORPLAN_[A-Z]*\|MACRO_[A-Z]*\|RING_WEST_GAP\) = \([0-9.]*\)$$/\1=\2/p' flow/config.mk) \
 	$(shell sed -n 's/^export \(PLACE_SITE\) = \(.*\)$$/\1=\2/p' $(PLATFORM_DIR)/config.mk)
 
@@ -398,9 +405,9 @@ floorplan-fit-test: $(SRAM_LEFS)
 	@env $(FIT_SETTINGS) FLOW_HOOKS=$(abspath flow) REPORTS_DIR=$(BUILD)/floorplan_fit_test LEF_FILES="$(CHECK_LEFS)" NETLIST=tests/cases/floorplan/six_lanes.v \
 		$(LAYOUT_RUN) scripts/floorplan_fit.tcl > $(BUILD)/floorplan_fit_test.log 2>&1; \
 	status=$$?; test $$status -ne 0 || { echo "floorplan-fit-test: exit 0, a failure expected"; exit 1; }; \
-	grep -q 'FLW-0910.* north SRAM row' $(BUILD)/floorplan_fit_test.log \
-		|| { echo "floorplan-fit-test: exit $$status without FLW-0910 for the north row"; tail -5 $(BUILD)/floorplan_fit_test.log; exit 1; }; \
-	echo "floorplan-fit-test: six lanes are refused, as they must: $$(grep -o 'north SRAM row.*' $(BUILD)/floorplan_fit_test.log | head -1)"
+	grep -q 'FLW-0910.* south SRAM row' $(BUILD)/floorplan_fit_test.log \
+		|| { echo "floorplan-fit-test: exit $$status without FLW-0910 for the south row"; tail -5 $(BUILD)/floorplan_fit_test.log; exit 1; }; \
+	echo "floorplan-fit-test: six lanes are refused, as they must: $$(grep -o 'south SRAM row.*' $(BUILD)/floorplan_fit_test.log | head -1)"
 
 # CI: the flow through placement, its checks, and the placed netlist proved against the RTL
 CI_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
@@ -476,23 +483,40 @@ include eco/eco.mk
 include tools/checks.mk
 include tools/power.mk
 
-# sign-off: the command on the routed layout, then the project's own checks
-# the two variants are judged side by side, each with its log beside its report
-signoff: gds views eco
+# sign-off of one product: the command on both variants side by side, each with its log beside its
+# report, and the product's own checks meanwhile
+signoff-product: gds views eco
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/bodensee_acq.toml > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
-	signoff run signoff/bodensee_acq.toml -D variant=eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	cat $(BUILD)/signoff/base.log $(BUILD)/signoff/eco.log; \
 	exit $$status
 
+# both products: their layouts and ECOs side by side after the shared kit views, then the sign-off
+# of one product after the other, so that no more than two sign-off runs share the machine
+layouts:
+	$(MAKE) --no-print-directory kit $(KIT_LYT) $(LATE_KIT_FILES)
+	@status=0; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq gds views eco > $(SHARED_BUILD)/layout_bodensee_acq.log 2>&1 & five=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 gds views eco > $(SHARED_BUILD)/layout_bodensee_acq4.log 2>&1 & four=$$!; \
+	wait $$five || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq.log; }; \
+	wait $$four || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq4.log; }; \
+	exit $$status
+
+signoff: layouts
+	@status=0; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq signoff-product || status=1; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 signoff-product || status=1; \
+	exit $$status
+
 ci:
 	bash scripts/ci.sh
 
-.PHONY: signoff ci
+.PHONY: signoff signoff-product layouts ci
 
 # the small picture of the routed layout that the README shows
 runs/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl

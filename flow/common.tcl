@@ -41,22 +41,24 @@ proc sram_roles {} {
 }
 
 # {north {insts west to east} south {insts west to east} band {insts}}
-# The arrangement rule of the specification (Floorplan), for every product and lane count: the south
-# row holds the held and code memories and the last two banks, the north row the other banks. The
-# ring heads the north row, RING_WEST_GAP from the west core edge for capture's address and select
-# registers at its port-0 face, while that row fits the core width. Otherwise it stands at the west
-# end of the centre band, beside the sample pins and capture, whose writes it takes, and near lane 0,
-# its only reader. A product's settings may set SRAM_ARRANGEMENT = band, which keeps the five-lane
-# arrangement at any width: the ring in the band, the first four banks north, and the held and code
-# memories and the other banks south.
+# The arrangement rule of the specification (Floorplan), for every product and lane count: the ring
+# stands at the west end of the centre band, beside the sample pins and capture, whose writes it
+# takes, and near lane 0, its only reader. The north row holds the first four banks (one bank fewer
+# than there are, below five), the south row the held and code memories and the other banks.
+# SRAM_ARRANGEMENT = ring_north builds the alternative that the four-lane derivative was compared
+# with: the ring heads the north row, RING_WEST_GAP from the west core edge for capture's registers
+# at its port-0 face, while that row fits the core width, and the last two banks go south.
 proc sram_arrangement {core_width} {
     set roles [sram_roles]
     set banks [expr {[dict size $roles] - 3}]
-    set in_band [expr {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) eq "band"}]
-    if {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) ni {band rule}} {
-        utl::error FLW 903 "SRAM_ARRANGEMENT is rule or band, not $::env(SRAM_ARRANGEMENT)"
+    set ring_north 0
+    if {[info exists ::env(SRAM_ARRANGEMENT)]} {
+        if {$::env(SRAM_ARRANGEMENT) ni {rule ring_north}} {
+            utl::error FLW 903 "SRAM_ARRANGEMENT is rule or ring_north, not $::env(SRAM_ARRANGEMENT)"
+        }
+        set ring_north [expr {$::env(SRAM_ARRANGEMENT) eq "ring_north"}]
     }
-    set north_banks [expr {$in_band ? min(4, $banks - 1) : $banks - 2}]
+    set north_banks [expr {$ring_north ? $banks - 2 : min(4, $banks - 1)}]
     set north {}
     for {set bank 0} {$bank < $north_banks} {incr bank} {
         lappend north [dict get $roles bank$bank]
@@ -66,7 +68,7 @@ proc sram_arrangement {core_width} {
         lappend south [dict get $roles bank$bank]
     }
     set ring [dict get $roles ring]
-    if {!$in_band && [sram_row_width [linsert $north 0 $ring]] <= $core_width} {
+    if {$ring_north && [sram_row_width [linsert $north 0 $ring]] <= $core_width} {
         return [dict create north [linsert $north 0 $ring] south $south band {}]
     }
     return [dict create north $north south $south band [list $ring]]

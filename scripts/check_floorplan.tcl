@@ -349,7 +349,6 @@ proc check_macros {} {
     set ::band_ring ""
     set north {}
     set south {}
-    set ring_row_width 0.0
     set macros 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -367,8 +366,6 @@ proc check_macros {} {
         set north [dict get $arrangement north]
         set south [dict get $arrangement south]
         set ::band_ring [lindex [dict get $arrangement band] 0]
-        set ring [dict get $roles ring]
-        set ring_row_width [sram_row_width [expr {$::band_ring eq "" ? $north : [linsert $north 0 $ring]}]]
         result 1 [format "SRAM rows by the arrangement rule%s: north %s, south %s, band %s" \
             [expr {[dict exists $::settings SRAM_ARRANGEMENT] ? " (SRAM_ARRANGEMENT [setting SRAM_ARRANGEMENT])" : ""}] \
             [lmap inst $north {sram_role $inst}] [lmap inst $south {sram_role $inst}] [lmap inst [dict get $arrangement band] {sram_role $inst}]]
@@ -444,8 +441,7 @@ proc check_macros {} {
         set below [expr {[um [$box yMin]] - $halo - $::band_bottom}]
         set above [expr {$::band_top - [um [$box yMax]] - $halo}]
         result [expr {$below >= 0 && $above >= 0}] \
-            [format "ring: %s and its halo in the centre band (y %.1f to %.1f um), as the north row with it needs %.1f um of the %.1f um core" \
-                $name $::band_bottom $::band_top $ring_row_width $core_width]
+            [format "ring: %s and its halo in the centre band (y %.1f to %.1f um)" $name $::band_bottom $::band_top]
         set west_gap [um [expr {[$box xMin] - [$core xMin]}]]
         set least_gap [setting RING_WEST_GAP]
         result [expr {$west_gap >= $least_gap - 0.01 && $west_gap < $least_gap + $channel}] \
