@@ -46,10 +46,11 @@ step cases python3 model/gen_cases.py --check
 step kit make kit
 
 # Each product runs one make and one sign-off run at a time. Coverage and mutants are drawn on the
-# five-lane block only, since the RTL is shared.
+# five-lane block only, since the RTL is shared. The flows keep going past a failed check, so that
+# the proof still runs.
 five_lanes() {
   if step_passed kit; then
-    step flow make ci-flow THREADS=4 &
+    step flow make -k ci-flow THREADS=4 &
   else
     not_run flow "kit views missing"
   fi
@@ -64,7 +65,7 @@ five_lanes() {
 
 four_lanes() {
   if step_passed kit; then
-    step acq4-flow make acq4-ci-flow THREADS=4 &
+    step acq4-flow make -k acq4-ci-flow THREADS=4 &
   else
     not_run acq4-flow "kit views missing"
   fi
