@@ -409,6 +409,39 @@ floorplan-fit-test: $(SRAM_LEFS)
 		|| { echo "floorplan-fit-test: exit $$status without FLW-0910 for the south row"; tail -5 $(BUILD)/floorplan_fit_test.log; exit 1; }; \
 	echo "floorplan-fit-test: six lanes are refused, as they must: $$(grep -o 'south SRAM row.*' $(BUILD)/floorplan_fit_test.log | head -1)"
 
+# The derivative's checks must fail on its own layouts built wrong. With the ring heading the north
+# row (the arrangement that was compared and not taken) the floorplan check must refuse the rows, and
+# with the outline sized from the five-lane block's cell area of 310,574 um2 the utilization check
+# and the floorplan check must refuse the outline. Run them as make acq4-arrangement-test and make
+# acq4-outline-test: at five lanes the other arrangement is the rule's.
+ARRANGEMENT_MISSES = 'MISS  ring: u_ring.u_macro and its halo in the centre band' \
+	'MISS  north row: g_bank.*3.*u_bank.u_macro orientation MX \(target R0\)' '^floorplan check: .* misses$$'
+
+arrangement-test:
+	$(MAKE) --no-print-directory place FLOW_DIR=$(BUILD)/arrangement_test SRAM_ARRANGEMENT=ring_north \
+		> $(BUILD)/arrangement_test.log 2>&1 || { tail -5 $(BUILD)/arrangement_test.log; exit 1; }
+	@FLOORPLAN_DEF=$(BUILD)/arrangement_test/place.def FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) \
+		> $(BUILD)/arrangement_test/check_floorplan.log 2>&1; \
+	status=$$?; test $$status -eq 1 || { echo "arrangement-test: exit $$status, 1 expected"; exit 1; }; \
+	for miss in $(ARRANGEMENT_MISSES); do \
+		grep -qE "$$miss" $(BUILD)/arrangement_test/check_floorplan.log || { echo "arrangement-test: no line $$miss"; exit 1; }; \
+	done; \
+	echo "arrangement-test: the ring in the north row fails, as it must: $$(grep -c '^MISS' $(BUILD)/arrangement_test/check_floorplan.log) misses"
+
+FIVE_LANE_OUTLINE = 310574
+
+outline-test:
+	$(MAKE) --no-print-directory place FLOW_DIR=$(BUILD)/outline_test OUTLINE_CELL_AREA=$(FIVE_LANE_OUTLINE) \
+		> $(BUILD)/outline_test.log 2>&1 || { tail -5 $(BUILD)/outline_test.log; exit 1; }
+	@! $(CHECK_UTILIZATION) -- $(BUILD)/outline_test/floorplan.def > $(BUILD)/outline_test/utilization.log 2>&1 \
+		|| { echo "outline-test: the utilization check passes"; exit 1; }
+	@FLOORPLAN_DEF=$(BUILD)/outline_test/place.def FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) \
+		> $(BUILD)/outline_test/check_floorplan.log 2>&1; \
+	status=$$?; test $$status -eq 1 || { echo "outline-test: floorplan check exit $$status, 1 expected"; exit 1; }; \
+	grep -q '^MISS  utilization:' $(BUILD)/outline_test/check_floorplan.log || { echo "outline-test: no utilization miss"; exit 1; }
+	@echo "outline-test: the five-lane outline fails both checks, as it must: $$(grep '^MISS' $(BUILD)/outline_test/utilization.log) / \
+		$$(grep -o '^MISS  utilization: [^,]*, [0-9.]*%' $(BUILD)/outline_test/check_floorplan.log)"
+
 # CI: the flow through placement, its checks, and the placed netlist proved against the RTL
 CI_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 CHECK_LAYOUT = LIB_FILES="$(SS_LIBS)" REPORT_DIR=$(FLOW_DIR) $(LAYOUT_RUN) scripts/check_layout.tcl
@@ -474,7 +507,7 @@ picture: $(FLOW_DIR)/place.png
 route-picture: $(FLOW_DIR)/route.png
 
 .PHONY: transport endpoints all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
-	check-floorplan check-floorplan-test floorplan-fit-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
+	check-floorplan check-floorplan-test floorplan-fit-test arrangement-test outline-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
 
 # testbench runs

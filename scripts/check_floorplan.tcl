@@ -42,7 +42,7 @@ proc um {value} {
 proc read_settings {path {settings {}}} {
     set file [open $path]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*include\s+\S*?([\w.]+\.mk)\s*$} $line -> included]} {
+        if {[regexp {^\s*include\s} $line] && [regexp {([\w.]+\.mk)\s*$} $line -> included]} {
             set settings [read_settings [file join [file dirname $path] $included] $settings]
         } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
             while {[regexp {\$\((\w+)\)} $value -> inner] && [dict exists $settings $inner]} {
