@@ -440,7 +440,7 @@ outline-test:
 	status=$$?; test $$status -eq 1 || { echo "outline-test: floorplan check exit $$status, 1 expected"; exit 1; }; \
 	grep -q '^MISS  utilization:' $(BUILD)/outline_test/check_floorplan.log || { echo "outline-test: no utilization miss"; exit 1; }
 	@echo "outline-test: the five-lane outline fails both checks, as it must: $$(grep '^MISS' $(BUILD)/outline_test/utilization.log) / \
-		$$(grep -o '^MISS  utilization: [^,]*, [0-9.]*%' $(BUILD)/outline_test/check_floorplan.log)"
+		$$(grep -o '^MISS  utilization: .*% of the core' $(BUILD)/outline_test/check_floorplan.log)"
 
 # CI: the flow through placement, its checks, and the placed netlist proved against the RTL
 CI_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
