@@ -549,9 +549,13 @@ signoff: layouts
 ci:
 	bash scripts/ci.sh
 
-.PHONY: signoff signoff-product layouts ci
+.PHONY: signoff signoff-product layouts layout-picture ci
 
-# the small picture of the routed layout that the README shows
-runs/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+# the small picture of each product's routed layout that the README shows
+LAYOUT_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),layout4,layout).png
+
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/readme_picture.log; exit 1; }
