@@ -100,14 +100,14 @@ A missing stage or an unparsed line fails.
 Floorplan and scan
 ==================
 
-``make check-floorplan`` holds the placed layout (``place.def`` of the flow) and the flow's settings to the floorplan and scan targets of the specification.
-It runs in CI after placement, and its target is kept in the Makefile.
+``make check-floorplan`` holds the placed layout (``place.def`` of the flow) and the product's layout settings (``flow/bodensee_acq.mk`` or ``flow/bodensee_acq4.mk`` with the shared ``flow/config.mk`` that it includes) to the floorplan and scan targets of the specification.
+It runs in CI after placement for both products, and its target is kept in the Makefile.
 It prints one ``ok`` or ``MISS`` line per item and exits with 1 on a miss and with 2 when it cannot run.
 
-The SRAMs are found by master and instance name, and the check derives the arrangement from their roles and the lane count as the macro placement does.
-The north row holds banks 0 to ``LANES - 2``, and the south row holds ``u_held``, ``u_code`` and the last two banks.
-The ring heads the north row while that row with it fits the core width at the least channel, with a halo at either end.
-Otherwise it stands at the west end of the centre band, which is the case at 5 lanes (2,680.4 um of row against a 2,541.0 um core).
+The SRAMs are found by master and instance name.
+The rows and the band come from the arrangement rule in ``flow/common.tcl``, the procedure that the macro placement and the pin plan use, so the check holds the layout to the same rule.
+The ring stands at the west end of the centre band, the north row holds the first four banks (one fewer than there are, below five banks) and the south row ``u_held``, ``u_code`` and the other banks.
+With ``SRAM_ARRANGEMENT = ring_north`` in the settings the ring heads the north row, 60 um from the west core edge, and the check then holds that gap.
 The band lies between the halos of the two rows.
 
 .. table:: Floorplan check

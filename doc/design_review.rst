@@ -7,6 +7,7 @@ A second reading of the plan and the requirements added S1 to S4.
 A reading of the changed floorplan (the ring in the centre band at five lanes) added F1 to F4, and a reading of the specification's floorplan as built, by a reader with only the requirements and that section, added F5 to F9.
 A reading of the power section of release 1.1, for operation, limits and mode changes, and budgets, added P1 to P4.
 A reading of the speed-grade section of release 1.2 added G1 to G5, which that reading numbered S1 to S5.
+A reading of the four-lane derivative of release 1.3, with the requirements, the plan, the project's records and the derivative's limits, added D1 to D4.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 
 .. list-table:: Findings
@@ -198,6 +199,36 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - low
      - Not taken: the ceiling is twice the level's estimate, unchanged since release 1.0, and the macros' presence is held by the macro, layout and equivalence checks rather than by the cell count
      - None for release 1.2
+
+.. list-table:: Findings of the four-lane derivative (release 1.3)
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Shared synthesis, tree, repair and density settings re-judged on the derivative would change inputs of every five-lane stage and rerun a layout whose ECO has 130 changes left under the cap, and the five-lane outline area of 310,574 um2 inherited by the derivative gives a die of about 4.28 mm2, over the 4.2 mm2 goal
+     - high
+     - Each product has its own settings file (``flow/bodensee_acq.mk``, ``flow/bodensee_acq4.mk``) over the shared ``flow/config.mk``, its own build folder and make targets. The derivative's outline comes from its own synthesis (257,593 um2 of cells and scan). The lane count comes from each product's file list, and the five-lane netlist stays byte-identical to release 1.2's. The arrangement rule changed in a shared script, so both products were rebuilt; the five-lane layout came out byte-identical to release 1.2's
+     - Netlist and layout comparison against release 1.2 (runs/four-lanes.rst); ``make acq4-outline-test`` (the five-lane outline area fails the utilization and floorplan checks); clean ``make signoff`` of release 1.3 for both products
+   * - D2
+     - At four lanes the ring heads the north row again under the specification's rule, with its port-0 face against the core edge, an arrangement that the plan had not described and whose paths were not compared with the five-lane one
+     - high
+     - Both arrangements were placed and built to global route. The ring in the centre band (the five-lane arrangement) gave the better tree (0.216 against 0.564 ns skew at ss), setup and first global route, so it is the rule for both products, written once in ``flow/common.tcl`` for the macro placement, the pin plan and the floorplan check, and in the specification (Floorplan). The other arrangement keeps the 60 um west gap and can be rebuilt with ``SRAM_ARRANGEMENT = ring_north``
+     - runs/four-lanes.rst (both placements by class, tree, transport and congestion); floorplan check of the derivative's arrangement and ``make acq4-arrangement-test`` (the other arrangement fails it)
+   * - D3
+     - CI for one product took 24 minutes, and a second synthesis, flow, proof, early run and a second coverage and mutant draw would take it to about 45; four sign-off runs side by side were stopped by the out-of-memory killer in release 1.1
+     - medium
+     - Coverage and mutants run once, on the five-lane configuration; the derivative adds lock, design and bench, its flow through placement with the proof, the floorplan check and the early run, beside the five-lane flow at four threads each. ``make signoff`` runs two sign-off runs at a time, one product after the other
+     - Measured CI time in the README; the clean ``make signoff`` of release 1.3
+   * - D4
+     - Power judged at placement by the project's own report, which does not run, would show the derivative's few mW of margin under 100 mW only at the end
+     - medium
+     - Power is judged by the sign-off power check on each routed candidate of the derivative
+     - Power by class and unit of each routed candidate in runs/four-lanes.rst; power of both variants by sign-off
 
 The reviewers found sound: macro area and the 4-lane outline, pin counts per edge, the half-cycle SRAM read (5.875 ns available), the handoff port budget (about 3.5 ns after uncertainty, setup and skew), the in-place dependency distance (128 slots or more in both orders), overlap-save lags and code addressing, bank ownership without deadlock, the handoff latency, and the IR estimate (under 10 mV at 110 mA against 54 mV).
 

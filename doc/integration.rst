@@ -5,6 +5,7 @@ Bodensee-ACQ integration notes
 Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-crosslink terminal modem.
 It takes 8-bit I/Q samples from the front-end's decimator at its west edge, searches 32 code and Doppler hypotheses on each frame, and hands the best correlation peak to the tracking loops at its east edge.
 It is delivered as one flat hard block, ``bodensee_acq``, on sky130hd, implemented for 90 MHz at ss_100C_1v60 with five transform lanes (release 1.2; releases 1.0 and 1.1 are the 80 MHz grade).
+Release 1.3 adds a four-lane derivative, ``bodensee_acq4``, with eight macros on a smaller outline, described under Four-lane derivative.
 The outline is a rectangle of 2,561.28 x 1,836.00 um.
 It contains nine SRAM macros: eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the ring, the held spectrum and six banks) and one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the code memory), placed in a north row, a south row and, for the ring, the west end of the centre band.
 The function, ports and registers are given in the Bodensee-ACQ specification and the Bodensee-ACQ interface document.
@@ -362,6 +363,65 @@ The changed share counts added, removed and resized cells, antenna diodes includ
 In release 1.1 the ECO resized the 2,649 banned cells and three others and added two buffers, and its antenna repair used 39 bridges and no diode.
 In release 1.2 it resized the 3,337 banned cells and three buffers and added two buffers, 9.62% of the instances against the 10% cap, and its antenna repair needed no diode.
 In release 1.1 the ECO's clock insertion delay at ss is 4.789 to 5.372 ns (skew 0.582 ns) and at ff 1.705 to 1.891 ns (skew 0.187 ns), from eco_clocks.rpt at the late kit's rules; in release 1.0 it was 4.199 to 4.455 ns and 1.519 to 1.608 ns, and in release 1.2 it is 3.533 to 3.989 ns (skew 0.455 ns) and 1.260 to 1.421 ns (skew 0.160 ns).
+
+Four-lane derivative
+====================
+
+``bodensee_acq4`` is the same block at four lanes, for terminals whose acquisition budget is the 22,000-cycle sweep.
+Its module name, ports, pin groups, registers, clocks, modes, scan chains and port timing are those of ``bodensee_acq``, and ``IDENT`` reads 4 lanes.
+It contains eight SRAM macros: seven ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the ring, the held spectrum and five banks) and one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the code memory).
+The figures below come from its closed layout, flow run ``c1`` (commit 2d647d2), and its sign-off runs ``c1 base`` and ``c1 eco`` (runs/four-lanes.rst, runs/eco.rst).
+
+.. table:: Outline and arrangement of the derivative (flow run ``c1``)
+
+   ================  ==================================================================
+   Item              Value
+   ================  ==================================================================
+   Die               (0, 0) to (2,410.86, 1,729.92) um, 4,170,595 um2
+   Core              2,390.62 x 1,708.16 um, 1.40:1, 46.0% starting utilization
+   North row         banks 0 to 3, R0, channels of 143.5 um
+   South row         ``u_held``, ``u_code``, bank 4, MX, channels of 353.7 um
+   Centre band       ``u_ring``, R0, 60 um from the west core edge, band 729 um tall
+   Placed cells      28,655
+   ================  ==================================================================
+
+.. table:: Pins of the derivative, centres of their shapes along the edge (final.def of flow run ``c1``)
+
+   =============  =====  =============  ======================  =========================
+   Group          Pins   Edge           Layers                  Span (um)
+   =============  =====  =============  ======================  =========================
+   ``sample_*``   18     west           met3                    y 621.86 to 651.78
+   ``rst_n``      1      west           met3                    y 1,091.06
+   ``clk``        1      west           met3                    y 1,154.98
+   ``handoff_*``  97     east           met3                    y 787.78 to 918.34
+   ``reg_*``      77     south          met2 (53), met4 (24)    x 1,547.67 to 1,758.35
+   ``scan_*``     18     south          met2 (12), met4 (6)     x 541.19 to 863.42
+   ``VDD``        124    west and east  met5                    y 38.08 to 1,697.28
+   ``VSS``        126    west and east  met5                    y 24.48 to 1,710.88
+   =============  =====  =============  ======================  =========================
+
+The pins follow the five-lane plan: the sample pins below the ring and ``clk`` and ``rst_n`` above it on the west edge, the handoff pins on the east edge within the band, the register port in the channel east of ``u_code`` and scan in the channel between ``u_held`` and ``u_code``.
+
+.. table:: Clock of the derivative at the ports (mean insertion of ``clk`` and skew, routed)
+
+   ===========================  ==================  ==================  ==================
+   Corner                       Closure, ns         ECO (late kit), ns  Release 1.2, ns
+   ===========================  ==================  ==================  ==================
+   ss_100C_1v60 insertion       3.615               3.728               3.726
+   ss_100C_1v60 skew            0.245               0.241               0.478
+   ff_n40C_1v95 insertion       1.292               1.329               1.332
+   ff_n40C_1v95 skew            0.099               0.093               0.164
+   ===========================  ==================  ==================  ==================
+
+Closure figures are the flow's extraction of run ``c1`` (final_clocks.rpt), the ECO's the late kit's rules (eco_clocks.rpt).
+The port budgets count from these means, as at five lanes.
+
+In the workload at 90 MHz and tt_025C_1v80 with 5 mW assumed per macro, the derivative draws 92.16 mW at closure and 94.96 mW after the ECO (goal at most 100 mW), and the static IR drop is 0.255% on VDD and 0.249% on VSS at closure, and 0.260% and 0.255% after the ECO (sign-off runs ``c1 base`` and ``c1 eco``).
+These are estimates on the SRAMs' typical-only models.
+The supply pins, the grid and the feed points are built as at five lanes.
+
+``make acq4-views`` writes its views to ``build/bodensee_acq4/views`` and ``make acq4-eco`` those of its ECO to ``build/bodensee_acq4/eco/views``, in the same form as the five-lane block's.
+Both products are named ``bodensee_acq`` in their views, so a chip that uses both must tell them apart by folder.
 
 Open items
 ==========

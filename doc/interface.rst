@@ -3,6 +3,7 @@ Bodensee-ACQ interface
 =============================
 
 This document gives what is seen at the ports and registers of ``bodensee_acq``, fully enough to verify the block from them.
+The five-lane block and the four-lane derivative ``bodensee_acq4`` have the same ports, registers and timing at the ports, and differ only in the lane count that ``IDENT`` reads (5 or 4) and in the sweep time that follows from it (17,019 and 19,626 cycles in the testbench's workload).
 The processing behind them is given in the Bodensee-ACQ specification.
 
 Ports

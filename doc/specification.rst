@@ -8,6 +8,7 @@ After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
 
 The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 90 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
 Releases 1.0 and 1.1 are the 80 MHz grade of the same function (see Speed grade).
+From release 1.3 the same RTL also builds a four-lane derivative, ``bodensee_acq4``, with eight SRAM macros and an outline of its own, for terminals whose acquisition budget is the 22,000-cycle sweep (see Products).
 Ports and registers are given in the Bodensee-ACQ interface document.
 The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
 The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
@@ -15,7 +16,7 @@ The bit-exact reference model (``model/acq_model.py``) implements this specifica
 Sizing parameter
 ================
 
-``LANES`` (a parameter of the top, range 3 to 5, default 5) sets the number of transform lanes.
+``LANES`` (a parameter of the top, range 3 to 5, taken from the product's file list, see Products) sets the number of transform lanes.
 There are ``LANES + 1`` banks, so the block holds ``LANES + 4`` macros.
 The value is chosen at the first synthesis as the one whose placed cell count comes nearest 39,000.
 
@@ -29,11 +30,32 @@ The value is chosen at the first synthesis as the one whose placed cell count co
    5      9           26,721         about 30,000
    =====  ==========  =============  ===================
 
-``LANES`` is therefore 5.
+``LANES`` is therefore 5 for the block.
 The planned size of the block is the five-lane figure of the lane-sizing run: 26,721 synthesized cells, and about 30,000 placed cells at the 12% that placement added at four lanes (repair buffers and the scan gates at the ports).
 The clock tree, hold buffers and antenna diodes come on top, so the closed layout holds about 33,000.
 The requirements' estimate of about 39,000 was made for the planned four lanes of 4,500 cells each, while a lane synthesizes to about 4,300 and the other units to less than estimated.
 No logic is added to reach it.
+
+Products
+--------
+
+Each product takes its lane count from a package in its own file list, never from a define.
+
+.. table:: Products
+
+   =================  =====  =====  ======  =========================  ================================
+   Product            Lanes  Banks  Macros  Design file, lane count    Layout settings
+   =================  =====  =====  ======  =========================  ================================
+   ``bodensee_acq``   5      6      9       ``design.json``,           ``flow/bodensee_acq.mk``
+                                            ``rtl/acq_lanes_5.sv``
+   ``bodensee_acq4``  4      5      8       ``bodensee_acq4.json``,    ``flow/bodensee_acq4.mk``
+                                            ``rtl/acq_lanes_4.sv``
+   =================  =====  =====  ======  =========================  ================================
+
+The top module is ``bodensee_acq`` in both, with the same clocks, modes and ports, and software tells them apart by the lane count in the identification register.
+Both layout settings files include the shared ``flow/config.mk`` and override it, so a value judged on one product's reports changes only that product.
+The five-lane block's synthesized netlist is byte-identical to that of release 1.2.
+The derivative's requirement is the sweep of 22,000 cycles at four lanes, which it meets with 19,626 cycles measured.
 
 Normal operation
 ================
@@ -444,6 +466,24 @@ The floorplan script stops with an error when a row of macros or the centre band
    Aspect ratio of the core                     1.40:1
    ===========================================  ==========================
 
+The four-lane derivative's outline is fixed the same way from its own synthesis with release 1.2's settings (``OUTLINE_CELL_AREA`` in ``flow/bodensee_acq4.mk``), not from the five-lane block's cell area, which would give it a die of about 4.28 mm2.
+
+.. table:: Outline of the derivative (four lanes, synthesis of release 1.3)
+
+   ===========================================  ==========================
+   Item                                         Value
+   ===========================================  ==========================
+   Synthesized cells                            228,738 um2
+   Scan flip-flops over plain ones              28,855 um2
+   Macros (7 x 256x32, 1 x 512x32)              1,619,526 um2
+   Core area at 46%                             4,080,698 um2
+   Core (1.4:1, on the site and row grid)       2,390.62 x 1,708.16 um
+   Die (10 um margin)                           2,410.86 x 1,729.92 um
+   Die area                                     4,170,595 um2
+   Utilization                                  46.0%
+   Aspect ratio of the core                     1.40:1
+   ===========================================  ==========================
+
 Macros
 ------
 
@@ -469,15 +509,22 @@ Each top edge is set 0.8 um above a multiple of 6.9 um.
 The rule is empirical and comes from the sign-off command's notes on flow traps (``signoff help closing``, section sky130hd at size), where this alignment routed and offsets of 2.5 and 3.6 um overflowed.
 It places no pin on a track, and the router reaches the pins off the tracks.
 
-The north row holds banks 0 to ``LANES - 2``, and the south row ``u_held``, ``u_code`` and the last two banks.
+The arrangement rule is the same for both products.
+The ring stands at the west end of the centre band, unrotated, beside the sample pins.
+The north row holds the first four banks (one bank fewer than there are, below five banks), and the south row ``u_held``, ``u_code`` and the other banks.
 Channels are sized from the core width and must be at least 60 um.
-``u_ring`` heads the north row while that row still fits the width.
-At five lanes it does not: five 256x32 macros with their channels and halos need 2,679 um against 2,541 um.
-The ring then stands at the west end of the centre band, unrotated, beside the sample pins.
-Its clients are capture, which writes port 0, and lane 0's forward pass, which reads port 1.
+The ring's clients are capture, which writes port 0, and lane 0's forward pass, which reads port 1.
 In R0 port 0's address and selects face west and its write data south, towards the sample pins.
 Port 1's address lies on the east face and at the east end of the bottom face, and its read data on the top face, on the side of lane 0.
 A gap of 60 um between the core's west edge and the ring (its halo and 40 um of rows) holds capture's address and select registers beside the west face.
+The rule is written once, in ``flow/common.tcl``, which the macro placement, the pin plan and the floorplan check share.
+
+Up to release 1.2 the ring headed the north row while that row still fit the core width, which it did not at five lanes (five 256x32 macros with their channels and halos need 2,679 um against 2,541 um).
+At four lanes it fits again (2,179 um with the 60 um gap against 2,391 um), so both arrangements were placed and built to global route (runs/four-lanes.rst).
+With the ring in the band the derivative's tree had 0.216 ns of skew and 3.608 ns of insertion at ss, against 0.564 ns and 3.857 ns with the ring in the north row, setup at global route was 0.2 ns better and the first global route overflowed 3 tracks against 5,098.
+The ring's own paths kept more than 2.9 ns of slack either way.
+The rule therefore keeps the ring in the band at every lane count, which leaves the five-lane arrangement as it was.
+``SRAM_ARRANGEMENT = ring_north`` rebuilds the other arrangement for comparison.
 
 .. table:: Arrangement at five lanes (flow run ``outline-1``)
 
@@ -489,14 +536,24 @@ A gap of 60 um between the core's west edge and the ring (its halo and 40 um of 
    centre band   ``u_ring``, 60 um from the west core edge   R0           --
    ============  ==========================================  ===========  ==========
 
-The centre band is 832 um tall between the rows' halos.
-The ring and its halo take 438 um of it, centred, which leaves 197 um above and below.
+.. table:: Arrangement at four lanes (derivative, flow run ``c1``)
+
+   ============  ==========================================  ===========  ==========
+   Place         Macros, west to east                        Orientation  Channels
+   ============  ==========================================  ===========  ==========
+   north row     banks 0, 1, 2, 3                            R0           143.5 um
+   south row     ``u_held``, ``u_code``, bank 4              MX           353.7 um
+   centre band   ``u_ring``, 60 um from the west core edge   R0           --
+   ============  ==========================================  ===========  ==========
+
+The centre band is 832 um tall between the rows' halos at five lanes and 729 um at four.
+The ring and its halo take 438 um of it, centred, which leaves 197 um above and below at five lanes and 142 um below and 149 um above at four.
 
 Pins and logic
 --------------
 
 The sample pins sit on the west edge below the ring, beside its write data face, and ``clk`` and ``rst_n`` on the west edge above it.
-The register port pins, ``reg_clk`` and ``reg_rst_n`` among them, are on the south edge in the channel between ``u_code`` and bank 4, beside the register port and its synchronizers.
+The register port pins, ``reg_clk`` and ``reg_rst_n`` among them, are on the south edge in the channel east of ``u_code`` (towards bank 4), beside the register port and its synchronizers.
 The handoff pins sit on the east edge within the band.
 The scan pins are in the channel between ``u_held`` and ``u_code``.
 Pins are on met2 to met4.
@@ -541,7 +598,7 @@ The block is fed at the ends of its met5 straps on the west and east edges, and 
 Each macro is taken at 5 mW, and the limit is a 3% drop on each rail.
 
 ``clk`` enters at the west.
-Its tree reaches every flop and both clock pins of every macro, 2 x (``LANES`` + 4) pins or 18 at five lanes, balanced together, and uses clock buffers of drive 4 or more only.
+Its tree reaches every flop and both clock pins of every macro, 2 x (``LANES`` + 4) pins or 18 at five lanes and 16 at four, balanced together, and uses clock buffers of drive 4 or more only.
 ``reg_clk`` enters at the south with the register port and has a tree of its own, of the same buffers, to the 83 registers of its domain.
 
 RTL freeze
@@ -555,6 +612,7 @@ Changes after freeze
 
 Each change after freeze gives the line of the report that asked for it.
 Release 1.2 (90 MHz) changed no RTL: its levers are synthesis settings, the layout and the clock tree (runs/speed.rst).
+Release 1.3 changed only where the top's ``LANES`` comes from (the package ``acq_lanes`` in each product's file list), as the four-lane derivative needs its own lane count from the same RTL, and the five-lane netlist stayed byte-identical.
 The power lines come from the sign-off power check of release 1.0 in the workload run at tt_025C_1v80 (lanes and banks counted together).
 Every change keeps the function, the cycle timing at the ports, the sweep time and the handoff latency.
 The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test enable, and a register moved under a gate loses its enable, which the gate's enable replaces exactly.

@@ -300,3 +300,63 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 
      - 356,920
      - eco.rst (108.84 mW)
+   * - acq4 synthesis
+     - eec2560
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,848,264
+     - four-lanes.rst: 23,389 cells at four lanes, outline fixed from it
+   * - acq4 a (ring north)
+     - eec2560
+     - global route
+     - +0.54
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - four-lanes.rst: tree skew 0.564 ns, first route 5,098 tracks over; not taken
+   * - acq4 b (ring in band)
+     - eec2560
+     - global route
+     - +0.75
+     - 0
+     - +0.15
+     - 0
+     - 
+     - 
+     - four-lanes.rst: tree skew 0.216 ns; taken as the rule
+   * - acq4 c1
+     - 2d647d2
+     - route
+     - +0.69
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 324,349
+     - four-lanes.rst: routed skew 0.245 ns, insertion 3.615 ns
+   * - sign-off acq4 c1 base
+     - 2d647d2
+     - sign-off (record)
+     - +0.773
+     - 0
+     - +0.094
+     - 0
+     - 
+     - 288,070
+     - four-lanes.rst (92.16 mW)
+   * - sign-off acq4 c1 eco
+     - 2d647d2
+     - sign-off (record)
+     - +0.641
+     - 0
+     - +0.105
+     - 0
+     - 
+     - 303,460
+     - eco.rst (94.96 mW, 9.58% changed)

@@ -174,3 +174,30 @@ It swapped the 2,649 banned cells of that layout to drive 2 (2,652 resized in al
 
 The ECO script times the swapped layout 0.29 ns below sign-off at ss in func, and it kept its 0.1 ns margin without a setup repair, so the changes are the 2,649 swaps, three cells resized and two buffers added by the slew repair; the antenna repair used 39 bridges on 35 nets and no diode.
 The swaps added 2.6 mW, and the ECO stays at 103.7 mW against the goal of 110 mW.
+
+Four-lane derivative, release 1.3
+=================================
+
+The ECO ran unchanged (``make acq4-eco``) on the closed layout of the derivative's run c1 (runs/four-lanes.rst), which keeps +0.773 ns of setup at ss in func by sign-off.
+It swapped the 2,745 banned instances to drive 2 in one round (1,259 ``a22oi_1``, 1,243 ``o22ai_1``, 88 ``a211oi_1``, 78 ``a31oi_1``, 62 ``o211ai_1``, 15 ``o31ai_1``) and added no cell.
+Global routing found 34 antenna violations on the rerouted nets, which the repair cleared before detailed routing.
+
+.. table:: ECO of the derivative (eco_run.log, and sign-off runs ``c1 base`` and ``c1 eco``)
+
+   ==============================  ==============  ==============  ==============
+   Figure                          ECO script      Sign-off,       Sign-off,
+                                   round 1         closure         ECO
+   ==============================  ==============  ==============  ==============
+   setup, func, ss_100C_1v60       +0.383          +0.773          +0.684
+   setup, shift, ss_100C_1v60      +0.667          +0.934          +0.705
+   hold, ff_n40C_1v95              +0.102          +0.094          +0.105
+   hold, ss_100C_1v60              +0.522          +0.462          +0.494
+   power in the workload (mW)                      92.16           94.96
+   cells changed                   2,745                           2,745
+   changed share                                                   9.58%
+   moved instances                                                 1,967
+   banned instances                                2,745           0
+   ==============================  ==============  ==============  ==============
+
+The script reads 0.3 ns below sign-off at ss in func, as in release 1.2, and the swaps add 2.8 mW.
+The changed share is 9.58%, 120 changes under the 10% cap, because release 1.2's high-effort synthesis uses as many of the banned cells in proportion at four lanes.
