@@ -181,10 +181,100 @@ Release runs
 
 Both variants pass the release bars, with nothing open.
 
+Figures of release 1.1
+======================
+
+The README gives releases 1.2 and 1.3; release 1.1's figures moved here, from the layout of commit a83d43f judged by the sign-off runs ``power-2 base`` and ``power-2 eco``.
+
+.. list-table:: Targets and measured results of release 1.1
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Target
+     - Required
+     - 1.1 closure
+     - 1.1 ECO
+     - Run
+   * - Core clock at ss_100C_1v60
+     - 11.111 ns from release 1.2 (12.5 ns before), setup slack >= 0, and 0.6 ns at closure
+     - +0.869 ns func, +1.655 ns shift
+     - +0.781 ns func, +1.354 ns shift
+     - sign-off ``power-2``
+   * - Hold at ss and ff, both modes
+     - slack >= 0 with 50 ps uncertainty
+     - +0.115 ns at ff, +0.425 ns at ss
+     - +0.119 ns at ff, +0.443 ns at ss
+     - sign-off ``power-2``
+   * - Setup uncertainty, OCV
+     - 375 ps, 5% (10% on the SRAMs)
+     - the same SDC
+     - the same SDC
+     - sign-off ``power-2``
+   * - Sample, handoff and register port budgets
+     - 5.6 ns, 8.1 ns, 20 ns in func (45% and 65% in shift)
+     - slack check passes
+     - slack check passes
+     - sign-off ``power-2``
+   * - Sweep time at 5 lanes
+     - 22,000 x 4 / LANES = 17,600 cycles
+     - 17,019 cycles
+     - the same RTL
+     - bench ``test=workload``
+   * - Handoff after the last detector read
+     - at most 9 cycles
+     - 8 cycles, RTL and routed netlist
+     - 8 cycles, ECO netlist
+     - ``make latency-check``, ``make checks-eco``
+   * - Starting utilization
+     - 46%
+     - 45.72% in the outline of 1.0
+     - floorplan kept
+     - ``make utilization-check``
+   * - Outline
+     - about 1.4:1, wider than tall
+     - unchanged from 1.0
+     - unchanged (frozen check)
+     - flow run sign-off goals
+   * - Placed cells
+     - about 39,000 (the requirements' estimate for four lanes); about 30,000 planned at five lanes
+     - 34,418
+     - 34,420
+     - flow runs ``power-2``
+   * - Static IR drop per rail, 5 mW per SRAM
+     - at most 3%
+     - 0.25% (4.45 mV), 101 mW (estimates)
+     - 0.26% (4.66 mV), 104 mW (estimates)
+     - sign-off ``power-2``
+   * - Signals on met1 to met4, met5 power only
+     - no signal above met4
+     - routing check passes
+     - routing check passes
+     - sign-off ``power-2``
+   * - DRC, LVS and antennas
+     - clean
+     - LVS clean, no antenna violation, router 0; DRC deck see status
+     - the same; DRC deck see status
+     - sign-off ``power-2``
+   * - Coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 26 of 30 and 18 of 20 mutants; coverage check passes
+     - the same RTL
+     - sign-off ``power-2``
+   * - Late kit ECO
+     - no banned cell, every target at the new RC, at most 10% of instances changed
+     - 2,649 banned cells left for the ECO
+     - 0 banned, 7.71% changed (2,652 resized, 2 added), 1,904 moved
+     - sign-off ``power-2 eco``
+   * - Power in the sustained workload at tt, 5 mW assumed per macro
+     - at most 110 mW (from release 1.1), in the workload at the grade's period
+     - 101.1 mW
+     - 103.7 mW
+     - sign-off ``power-2``
+
 Figures of release 1.0
 ======================
 
-The README gives releases 1.1 and 1.2; release 1.0's figures moved here.
+Release 1.0's figures moved here with release 1.2.
 
 .. list-table:: Targets and measured results of release 1.0
    :header-rows: 1
