@@ -207,9 +207,14 @@ Each test target passes only when its check fails on the bad input, and each was
                                 the ring too far east and into the south row's halo, a 50.2 um
                                 channel, pins on wrong edges or sides of the ring, a plain
                                 flip-flop and no chains
-   ``floorplan-fit-test``       ``tests/cases/floorplan/six_lanes.v``, the SRAMs of 6 lanes and    FLW-0910, the north row
-                                a few cells, through the flow's floorplan hook at the flow's       needs 2,680.4 um of a
+   ``floorplan-fit-test``       ``tests/cases/floorplan/six_lanes.v``, the SRAMs of 6 lanes and    FLW-0910, the south row
+                                a few cells, through the flow's floorplan hook at the flow's       needs 2,883.7 um of a
                                 settings                                                           2,467.8 um core
+   ``acq4-arrangement-test``    the derivative placed with ``SRAM_ARRANGEMENT=ring_north`` on      12 misses, fails
+                                the command line (the ring heading the north row), judged by
+                                the derivative's own settings
+   ``acq4-outline-test``        the derivative placed with ``OUTLINE_CELL_AREA=310574``, the       44.77% and 45.1%, both
+                                five-lane block's cell area                                        fail
    ``port-check-test``          copies of ``acq_sram_256x32.sv`` with the hold-over term removed   closing rule fails in
                                 from port 1's gate enable (``workload``), with the hold-over       ``workload`` and
                                 flops reset to 0 (``reset_core``), and with port 0's enable tied   ``reset_core``, exact rule

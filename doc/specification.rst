@@ -134,7 +134,7 @@ A burst of 512 samples ending at cycle 0 forms frames at cycles -256, -128 and 0
 The next burst writes block ``k`` from cycle ``B + 128k``, where ``B`` is the start of that burst.
 Block 0 is free after the forward transform of frame 0, block 1 after that of frame 1, and blocks 2 and 3 after that of frame 2, which ends at about ``2T + F``.
 A 512-sample burst is therefore loss-free when it starts at least ``2T + F - 256`` cycles after the end of the previous 512-sample burst.
-At four lanes this is about 42,000 cycles (525 us).
+With the measured sweeps this is about 36,000 cycles (400 us at 90 MHz) for the five-lane block and about 41,100 cycles (457 us) for the four-lane derivative.
 A burst of 256 samples or fewer forms at most one frame and can follow after ``F + 128`` cycles.
 
 Arithmetic
