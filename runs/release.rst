@@ -1,4 +1,74 @@
 ===========
+Release 1.3
+===========
+
+Release 1.3 is commit 0cbb9bc.
+It adds the four-lane derivative ``bodensee_acq4`` beside the five-lane block, from the same RTL (runs/four-lanes.rst).
+The derivative closes ``clk`` at 11.111 ns with +0.773 ns of setup at ss in func by sign-off, and draws 92.16 mW in the workload at closure and 94.96 mW after the ECO, against its goal of 100 mW.
+Later commits change the run records, the README and the documents.
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` was run once in a fresh clone of commit 0cbb9bc with an empty build folder, with nothing else running.
+It built both products' layouts, ECOs and views side by side (14 minutes), then judged the five-lane block's two variants side by side with its own checks, and then the derivative's.
+It exited with 0 after 87 minutes 8 seconds, and its sign-off verdicts were:
+
+::
+
+    SIGNOFF PASS bodensee_acq-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS bodensee_acq-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS bodensee_acq4-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS bodensee_acq4-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked copy of the limits beside it, so ``lock`` was not applicable there.
+``goals``, ``record`` and, for the ECOs, ``frozen`` passed in all four, so every figure lies within 2% of runs/signoff.csv.
+
+.. table:: Sign-off figures of the clean run
+
+   ========================  ===============  ===============  ===============  ===============
+   Figure                    5 lanes base     5 lanes eco      4 lanes base     4 lanes eco
+   ========================  ===============  ===============  ===============  ===============
+   setup at ss in func, ns   +0.985           +0.617           +0.773           +0.641
+   setup at ss in shift, ns  +1.991           +1.777           +0.934           +0.705
+   hold, worst, ns           +0.080           +0.072           +0.094           +0.105
+   hold at ss, ns            +0.454           +0.438           +0.462           +0.494
+   IR drop, worst            0.27%            0.27%            0.26%            0.26%
+   power, mW                 105.62           108.84           92.16            94.96
+   changed, moved            --               9.62%, 2,409     --               9.58%, 1,967
+   ========================  ===============  ===============  ===============  ===============
+
+The ECO's ``setup_slack_ns`` of the derivative (+0.641 ns) is the recovery check of ``rst_n`` in shift; setup at ss in func is +0.684 ns there.
+DRC, LVS, antennas and routing were clean in all four, coverage was 100% of lines and 99.78% of branches, and 26 of 30 and 18 of 20 mutants were caught at either lane count.
+
+The own checks passed on all four databases in the same run: scan shift through the eight chains (0 mismatches), handoff latency 8 cycles on the RTL and both netlists, the X check of the RTL and each netlist (4,400 checks each), starting utilization 45.78% and 45.97%, the floorplan and scan check (125 checks and 117 checks, 0 misses) and the banned count (0 in the ECOs, 3,337 and 2,745 in the closed layouts).
+
+The clean build reproduced the working layouts: the synthesized netlists and the final and ECO DEFs of both products equal those of runs c1 and b4 byte for byte, and the five-lane final DEF equals release 1.2's clean build.
+
+Release runs
+============
+
+``signoff run --release`` was run for each variant of each product in the working checkout, where the locked limits lie beside it, on the layouts that ``make`` had built there (runs c1 and b4 with their ECOs, equal byte for byte to the clean build), one at a time with nothing else running.
+
+::
+
+    signoff run signoff/bodensee_acq4.toml --release
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq4-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's base run took 33 minutes 24 seconds.
+
+The eco variant's release run of the derivative and the five-lane release runs follow.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit 06e7a16 (whose files equal the release commit's but for the README) with an empty ``HOME`` passed all ten steps in 5 minutes 52 seconds, with nothing else running.
+
+
+===========
 Release 1.2
 ===========
 
