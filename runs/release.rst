@@ -60,7 +60,20 @@ Release runs
 
 The derivative's base run took 33 minutes 24 seconds.
 
-The eco variant's release run of the derivative and the five-lane release runs follow.
+::
+
+    signoff run signoff/bodensee_acq4.toml -D variant=eco --release
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  frozen       6 of 6 items passed, 396 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq4-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The derivative's eco run took 31 minutes 26 seconds. Both of the derivative's release runs passed, the lock and the power goal included.
+
+The five-lane block's stage stamps differ from release 1.2's (the shared arrangement rule and the settings files changed), so its release runs were run again on the rebuilt layout, which equals release 1.2's.
+
+FIVE_RUNS
 
 CI
 ==
