@@ -73,7 +73,7 @@ The derivative's eco run took 31 minutes 26 seconds. Both of the derivative's re
 
 The five-lane block's stage stamps differ from release 1.2's (the shared arrangement rule and the settings files changed), so its release runs were run again on the rebuilt layout, which equals release 1.2's.
 
-FIVE_RUNS
+The five-lane base release run was started at 06:21 after the derivative's; its result and the eco run's follow here when they finish.
 
 CI
 ==
