@@ -73,7 +73,16 @@ The derivative's eco run took 31 minutes 26 seconds. Both of the derivative's re
 
 The five-lane block's stage stamps differ from release 1.2's (the shared arrangement rule and the settings files changed), so its release runs were run again on the rebuilt layout, which equals release 1.2's.
 
-The five-lane base release run was started at 06:21 after the derivative's; its result and the eco run's follow here when they finish.
+::
+
+    signoff run signoff/bodensee_acq.toml --release
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The five-lane base run took 39 minutes 20 seconds.
+The five-lane eco run was started after it, alone; its result follows here when it finishes.
 
 CI
 ==
