@@ -82,7 +82,16 @@ The five-lane block's stage stamps differ from release 1.2's (the shared arrange
     SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The five-lane base run took 39 minutes 20 seconds.
-The five-lane eco run was started after it, alone; its result follows here when it finishes.
+::
+
+    signoff run signoff/bodensee_acq.toml -D variant=eco --release
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       6 of 6 items passed, 610 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The five-lane eco run took 33 minutes 16 seconds. All four release runs of release 1.3 passed, the lock and the power goals included.
 
 CI
 ==
