@@ -85,8 +85,8 @@ The five-lane base run took 39 minutes 20 seconds.
 ::
 
     signoff run signoff/bodensee_acq.toml -D variant=eco --release
-    PASS  lock         3 of 3 items passed, 2 s
-    PASS  frozen       6 of 6 items passed, 610 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  frozen       6 of 6 items passed, 472 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
