@@ -513,6 +513,7 @@ FORCE:
 # testbench runs
 include tools/sim.mk
 include eco/eco.mk
+include eco/revb.mk
 include tools/checks.mk
 include tools/power.mk
 

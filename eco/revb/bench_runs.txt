@@ -1,0 +1,1 @@
+# bench runs that revision B's patched copy adds to the product's design file
