@@ -6,6 +6,7 @@ Bodensee-ACQ is the burst-mode ranging acquisition correlator of the laser-cross
 It takes 8-bit I/Q samples from the front-end's decimator at its west edge, searches 32 code and Doppler hypotheses on each frame, and hands the best correlation peak to the tracking loops at its east edge.
 It is delivered as one flat hard block, ``bodensee_acq``, on sky130hd, implemented for 90 MHz at ss_100C_1v60 with five transform lanes (release 1.2; releases 1.0 and 1.1 are the 80 MHz grade).
 Release 1.3 adds a four-lane derivative, ``bodensee_acq4``, with eight macros on a smaller outline, described under Four-lane derivative.
+Release 1.4 adds revision B of both products, whose only change is two registers for the software that reads the candidate list, described under Revision B.
 The outline is a rectangle of 2,561.28 x 1,836.00 um.
 It contains nine SRAM macros: eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the ring, the held spectrum and six banks) and one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the code memory), placed in a north row, a south row and, for the ring, the west end of the centre band.
 The function, ports and registers are given in the Bodensee-ACQ specification and the Bodensee-ACQ interface document.
@@ -422,6 +423,28 @@ The supply pins, the grid and the feed points are built as at five lanes.
 
 ``make acq4-views`` writes its views to ``build/bodensee_acq4/views`` and ``make acq4-eco`` those of its ECO to ``build/bodensee_acq4/eco/views``, in the same form as the five-lane block's.
 Both products are named ``bodensee_acq`` in their views, so a chip that uses both must tell them apart by folder.
+
+Revision B
+==========
+
+Revision B adds the registers ``CAND_STATUS`` (0x09) and ``REVISION`` (0x0A) to both products and leaves the ports, the handoff, the sweep and every other register as they are.
+The Bodensee-ACQ interface document gives their exact behaviour.
+
+The candidate registers are copied at every handoff, and a core reset clears their valid bits, so a list read over several register accesses can mix two sweeps, or a sweep and the empty list after a reset.
+Software reads a consistent list as follows:
+
+1. Write 0x1 to ``CAND_STATUS`` to clear ``NEW`` (0x3 also clears ``MISSED``).
+2. Read the candidate registers that it needs (0x10 to 0x1F).
+3. Read ``CAND_STATUS``.
+   If ``NEW`` is 0, every read of step 2 came from the same copy.
+   If ``NEW`` is 1, a handoff or a core reset fell within the procedure, and software starts again at step 1.
+
+``NEW`` is 1 after a core reset because the reset replaces the list, so a core reset during any step is caught in the same way as a handoff.
+``MISSED`` reports that at least one list was replaced before software cleared its ``NEW``, which tells software that it skipped a sweep's result.
+
+``IDENT`` reads the same on both revisions, so software tells them apart by ``REVISION``, which reads 1 on revision B.
+On revision A the number 0x0A is unused and reads 0, and ``CAND_STATUS`` reads 0 too.
+Software must therefore read ``REVISION`` before it relies on ``NEW``, because on revision A the procedure above would accept every list.
 
 Open items
 ==========

@@ -4,6 +4,7 @@ Bodensee-ACQ interface
 
 This document gives what is seen at the ports and registers of ``bodensee_acq``, fully enough to verify the block from them.
 The five-lane block and the four-lane derivative ``bodensee_acq4`` have the same ports, registers and timing at the ports, and differ only in the lane count that ``IDENT`` reads (5 or 4) and in the sweep time that follows from it (17,019 and 19,626 cycles in the testbench's workload).
+Revision B of release 1.4 adds two registers on both products, ``CAND_STATUS`` and ``REVISION``, and changes nothing else at the ports.
 The processing behind them is given in the Bodensee-ACQ specification.
 
 Ports
@@ -117,6 +118,8 @@ Bits not listed read 0 and ignore writes.
    0x05    ``CODE_DATA``      RW, C   [31:0] code memory word, see below
    0x06    ``DROPPED``        RO, WC  [15:0] dropped samples, saturating
    0x07    ``SWEEPS``         RO, WC  [15:0] handoffs raised, wrapping
+   0x09    ``CAND_STATUS``    mixed   [0] ``NEW`` W1C, [1] ``MISSED`` W1C
+   0x0A    ``REVISION``       RO      [7:0] revision, 1 on revision B and 0 on revision A
    0x10    ``CAND0_INFO``     RO      [8:0] code phase, [23:16] Doppler bin, [29:24] exponent,
                                       [31] valid
    0x11    ``CAND0_EARLY``    RO      [23:0] early
@@ -131,9 +134,9 @@ Access C marks a configuration register.
 A write to it while ``CONTROL.ENABLE`` is set or ``STATUS.BUSY`` is high is acknowledged, has no effect, and sets ``STATUS.CONFIG_ERROR``.
 Reads of configuration registers are always served.
 WC marks a counter that any write clears, and W1C a bit that a write of 1 clears.
-All registers are 0 after a core reset, ``IDENT`` aside.
+All registers are 0 after a core reset, except the constants ``IDENT`` and ``REVISION`` and ``CAND_STATUS.NEW``, which is 1.
 
-When an event and a register write meet in one cycle, a setting event wins over a write of 1 to ``OVERRUN`` or ``CONFIG_ERROR``, and a clearing write wins over an increment of ``DROPPED`` or ``SWEEPS``.
+When an event and a register write meet in one cycle, a setting event wins over a write of 1 to ``OVERRUN``, ``CONFIG_ERROR``, ``NEW`` or ``MISSED``, and a clearing write wins over an increment of ``DROPPED`` or ``SWEEPS``.
 
 ``STATUS.BUSY`` is high while a sweep runs or a lane, fill or detect has work in flight.
 ``STATUS.PENDING`` is high while at least one frame is pending, and ``PENDING_COUNT`` gives their number (0 to 3).
@@ -146,6 +149,18 @@ The code memory is not reset.
 The candidate registers hold the candidate list of the last completed sweep, best first, copied at the edge that raises ``handoff_valid``.
 Entry 0 equals the handoff outputs.
 The valid bit is set for each entry that the copy filled.
+
+``CAND_STATUS`` tells software whether the candidate registers changed while it read them.
+
+- ``NEW`` is set at every edge that raises ``handoff_valid``, and is 1 after a core reset, because the reset clears the valid bits and so replaces the list.
+- ``MISSED`` is set at an edge that raises ``handoff_valid`` when ``NEW`` was 1 before that edge, that is when a copy replaced a list before software cleared its ``NEW``.
+  It is 0 after a core reset.
+- A write of 1 clears the bit, and a write of 0 leaves it unchanged.
+
+``REVISION`` reads 1 on revision B.
+On revision A both numbers are unused, so ``CAND_STATUS`` and ``REVISION`` read 0 there and writes to them have no effect.
+A write to ``CAND_STATUS`` or ``REVISION`` is acknowledged with ``reg_rdata`` at 0, as every write.
+A read of ``CAND_STATUS`` returns the flags as they stood before the edge that performs the read, which is also the edge at which a candidate read samples the candidate registers.
 
 Requests that meet
 ==================
@@ -172,6 +187,12 @@ Requests that meet
                                                                 at the edge of a handoff returns the old or the new entry, and
                                                                 the four words of an entry may come from different sweeps when
                                                                 a handoff falls between their reads.
+   Write of 1 to ``NEW`` or ``MISSED`` at an edge that raises   The copy wins. ``NEW`` stays 1. ``MISSED`` is set when ``NEW`` was
+   ``handoff_valid``                                            1 before that edge, and otherwise takes the write.
+   Read of ``CAND_STATUS`` around a copy or a core reset        Returns the flags from before or after it. ``NEW`` reads 0 only
+                                                                when a write of 1 to it was performed after the last copy and
+                                                                the last core reset, so every candidate read performed after
+                                                                that write and before the status read returned the same copy.
    ``ENABLE`` cleared during a sweep                            As a re-arm. ``BUSY`` falls within 8 cycles.
    Code memory read (``CODE_DATA``) during a sweep              Served. Fill reads the other port, so the sweep is unaffected.
    ===========================================================  ===================================================================

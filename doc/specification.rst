@@ -9,6 +9,7 @@ After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
 The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 90 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
 Releases 1.0 and 1.1 are the 80 MHz grade of the same function (see Speed grade).
 From release 1.3 the same RTL also builds a four-lane derivative, ``bodensee_acq4``, with eight SRAM macros and an outline of its own, for terminals whose acquisition budget is the 22,000-cycle sweep (see Products).
+Release 1.4 adds revision B of both products, two registers for the software that reads the candidate list, made by a metal-only ECO (see Revision B).
 Ports and registers are given in the Bodensee-ACQ interface document.
 The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
 The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
@@ -675,3 +676,36 @@ The clock gates are instances of ``acq_clock_gate`` with ``scan_en`` as test ena
    * - ``u_switch`` returns read data only to an owning lane, and to detect while no lane owns the bank
      - the switch's multiplexers switch when no client reads
      - bench runs ``workload``, ``fullscale``
+
+Revision B
+==========
+
+Revision B adds two registers that revision A leaves unused, ``CAND_STATUS`` (0x09) and ``REVISION`` (0x0A).
+``CAND_STATUS.NEW`` is set at every candidate copy and by a core reset, and ``CAND_STATUS.MISSED`` at a copy while ``NEW`` is still set, so that software can tell whether the candidate list changed while it read it.
+``REVISION`` reads 1.
+Their exact behaviour is given in the Bodensee-ACQ interface document.
+``IDENT``, the handoff, the sweep, the handoff latency, the write path of the read-data register and every other register behave as in revision A.
+
+Revision A stays the frozen design.
+Its RTL, testbench, cases and model are not edited, and its synthesized netlists are unchanged.
+Revision B's RTL and model changes are patches in ``eco/revb``, which make applies in name order to a copy of each product's frozen sources, with a design file of its own for the copy (``make revb-src`` and ``make acq4-revb-src``).
+
+The change is made on the late-kit database of each product (the ``eco`` variant) by a metal-only ECO.
+No cell is added, removed, resized or moved, and only the signal metals (met1 to met4 and their vias) change, so the new logic is built from spare cells that are already placed in the base layers.
+Equivalence is then checked register by register between the patched RTL's netlist and the patched layout, so the RTL is written in the form that the metal patch takes:
+
+- ``NEW`` and ``MISSED`` are two flip-flops on the ungated ``clk`` with the core reset, ``NEW`` set by it and ``MISSED`` cleared.
+  They hold by feedback (the next state is ``set | (q & ~clear)``) and have no clock gate or enable, because only the D, Q and reset or set pins of a spare flip-flop can be rewired.
+- The clears are built from nets that exist in the layout: the read-data clock gate's enable (``rdata_load``, that is ``access | code_read_wait[3]``), ``write``, ``address`` and ``wdata``.
+  ``NEW`` is cleared by ``rdata_load & write & (address == 0x09) & wdata[0]``, and ``MISSED`` in the same way by ``wdata[1]``.
+  In every reachable state this equals a write access to 0x09.
+- The status and revision bits are ORed into the read-data register's input after its write and code-data selection, gated by a read of their number.
+  Bit 0 adds ``~write & ((address == 0x09) & NEW | (address == 0x0A))`` and bit 1 adds ``~write & (address == 0x09) & MISSED``.
+
+The OR sits after the selection because the patch can reach only the read-data register's D pins, not the inside of its multiplexer, and a register-by-register proof compares next states in every state, reachable or not.
+Written as new cases of the read multiplexer, the RTL would load plain ``code_rdata`` at a code-data load with 0x09 on ``address``, where the layout adds the status bits.
+Without the gating by a read, the layout would also load ``wdata | 1`` on a write to 0x09 or 0x0A, where the RTL loads ``wdata``, and the read-data register carries the code memory's write data.
+With the OR after the selection and gated by a read, a write still loads plain ``wdata``, a code read is unchanged, and every register has the same next state in the patched RTL and the patched layout.
+
+The change comes to 30 two-input gates (three of them inverters) and two flip-flops, one reset to 1 and one to 0.
+The address decodes take 11 gates, the clear strobes 4, the next-state terms 7, the read terms 6 and the OR into the read-data register 2.
