@@ -230,3 +230,40 @@ proc handoff_hold_relief {on} {
         set_input_delay {*}[at_mean_arrival clk] -min $relief [get_ports handoff_rearm]
     }
 }
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__s?dlclkp_} $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# centre of an instance, in database units
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}

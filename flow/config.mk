@@ -70,6 +70,14 @@ export HANDOFF_REGION_WIDTH = 60
 export HANDOFF_REGION_HEIGHT = 160
 export HANDOFF_REGION_GAP = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+# Spare cell groups go in once the cells are placed: on a grid over the standard-cell area and in a
+# denser cluster beside the read-data register, with about 50 flip-flops in all (flow/spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/spares.tcl
+export SPARE_PITCH = 300
+export SPARE_CLUSTER_GROUPS = 7
+export SPARE_CLUSTER_STEP = 25
+export SPARE_CLUSTER_SPLIT = 200
+export SPARE_FLOPS = 50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 
 # clock tree, built by flow/cts.tcl

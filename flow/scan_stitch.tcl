@@ -2,48 +2,12 @@ source $::env(FLOW_HOOKS)/common.tcl
 
 set block [ord::get_db_block]
 
-# clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_source {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[regexp {__s?dlclkp_} $master]} {
-            set iterm [$driver findITerm CLK]
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
-            set iterm [$driver findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 proc scan_output {flop} {
     set q [$flop findITerm Q]
     if {[$q getNet] eq "NULL"} {
         $q connect [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan_q]
     }
     return [$q getNet]
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # scan flip-flops by clock
