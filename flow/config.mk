@@ -70,13 +70,18 @@ export HANDOFF_REGION_WIDTH = 60
 export HANDOFF_REGION_HEIGHT = 160
 export HANDOFF_REGION_GAP = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
-# Spare cell groups go in once the cells are placed: on a grid over the standard-cell area and in a
-# denser cluster beside the read-data register, with about 50 flip-flops in all (flow/spares.tcl).
+# Spare cell groups go in once the cells are placed: on a grid over the standard-cell area, each
+# moved beside an ungated clk sink within SPARE_SNAP, and in a denser cluster at the read-data and
+# register-port registers, split where they lie apart, with about 50 flip-flops in all
+# (flow/spares.tcl). The tree is built without the spare flip-flops, which then join the nearest
+# ungated leaf (flow/cts.tcl).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/spares.tcl
 export SPARE_PITCH = 300
 export SPARE_CLUSTER_GROUPS = 7
 export SPARE_CLUSTER_STEP = 25
 export SPARE_CLUSTER_SPLIT = 200
+export SPARE_SNAP = 150
+export SPARE_LEAF_REACH = 80
 export SPARE_FLOPS = 50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 

@@ -62,6 +62,19 @@ utl::info FLW 970 "[llength $gates] clock gates placed at the centres of their b
 # clock pins of every SRAM are sinks of one balanced tree, with the clock gates as inner nodes.
 # The tree builder's own options are kept with the tools.
 source $::env(TOOL_HOOKS)/tree_options.tcl
+
+# spare flip-flops
+# The tree is built without them, and each is then hung on the ungated leaf net of the nearest clk
+# register or clock gate, beside which the spare groups stand. Built with them, the spares deepened
+# the whole tree of the derivative (637 buffers against 433, and 0.38 ns of skew against 0.22).
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_flops $inst
+    }
+}
+
 set clock_buffers $::env(CTS_BUF_LIST)
 unset_dont_use $clock_buffers
 clock_tree_synthesis \
@@ -70,6 +83,72 @@ clock_tree_synthesis \
     {*}$tree_options
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 set_dont_use $clock_buffers
+
+proc ungated_clk_leaf {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?buf_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set leaf_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    set register [is_scan_flop [$inst getMaster]]
+    set sink [expr {$register || [regexp {__s?dlclkp_} [[$inst getMaster] getName]]}]
+    if {$sink && $clock ne "NULL" && [$clock getNet] ne "NULL" && [ungated_clk_leaf $clock]} {
+        lappend leaf_sinks [list $inst $register {*}[centre $inst]]
+    }
+}
+
+# A leaf of registers within SPARE_LEAF_REACH is taken first, since a clock gate's net may stand
+# high in the tree, and a spare that the patch uses should be clocked as the registers around it.
+proc nearest_sink {x y registers_only} {
+    set best ""
+    set best_distance 1e18
+    foreach entry $::leaf_sinks {
+        lassign $entry inst register sink_x sink_y
+        if {$registers_only && !$register} {
+            continue
+        }
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+set ::leaf_sinks $leaf_sinks
+set farthest 0
+set on_gates 0
+foreach spare $spare_flops {
+    lassign [centre $spare] x y
+    lassign [nearest_sink $x $y 1] best best_distance
+    if {$best eq "" || $best_distance > [dbu $::env(SPARE_LEAF_REACH)]} {
+        lassign [nearest_sink $x $y 0] best best_distance
+        incr on_gates
+    }
+    if {$best eq ""} {
+        utl::error FLW 973 "no ungated clk leaf for [$spare getName]"
+    }
+    set farthest [expr {max($farthest, $best_distance)}]
+    [$spare findITerm CLK] connect [[$best findITerm CLK] getNet]
+}
+utl::info FLW 974 [format "%d spare flip-flops hung on ungated clk leaves, %d beside a clock gate, the farthest %.0f um from its sink" \
+    [llength $spare_flops] $on_gates [microns $farthest]]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

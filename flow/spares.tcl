@@ -110,17 +110,19 @@ set port_anchor [anchor {^u_register_port\.(address\[|write\$)}]
 set groups $::env(SPARE_CLUSTER_GROUPS)
 if {hypot([lindex $read_anchor 0] - [lindex $port_anchor 0], [lindex $read_anchor 1] - [lindex $port_anchor 1]) \
         > [dbu $::env(SPARE_CLUSTER_SPLIT)]} {
-    set parts [list $read_anchor [expr {$groups - $groups / 2}] $port_anchor [expr {$groups / 2}]]
+    set parts [list $read_anchor [expr {$groups - $groups / 2}] cluster $port_anchor [expr {$groups / 2}] cluster_gates]
 } else {
     set parts [list [list [expr {([lindex $read_anchor 0] + [lindex $port_anchor 0]) / 2}] \
-        [expr {([lindex $read_anchor 1] + [lindex $port_anchor 1]) / 2}]] $groups]
+        [expr {([lindex $read_anchor 1] + [lindex $port_anchor 1]) / 2}]] $groups cluster]
 }
 
-# each part's groups on small rings around its anchor, at the first free spots
+# Each part's groups stand on small rings around its anchor, at the first free spots. The part at
+# the register port, where the registers are on reg_clk, holds gates alone, since a clk flip-flop
+# there would need a long clock wire.
 set reach [dbu 8]
 set cluster_step [dbu $::env(SPARE_CLUSTER_STEP)]
 set places {}
-foreach {part_anchor part_groups} $parts {
+foreach {part_anchor part_groups part_kind} $parts {
     lassign $part_anchor anchor_x anchor_y
     set placed 0
     for {set ring 0} {$placed < $part_groups && $ring < 12} {incr ring} {
@@ -132,7 +134,7 @@ foreach {part_anchor part_groups} $parts {
                 set x [expr {$anchor_x + $dx * $cluster_step}]
                 set y [expr {$anchor_y + $dy * $cluster_step}]
                 if {[is_free $x $y $reach cluster]} {
-                    lappend places [list c[llength $places] $x $y cluster]
+                    lappend places [list c[llength $places] $x $y $part_kind]
                     incr placed
                 }
             }
@@ -176,19 +178,45 @@ for {set row -$steps_y} {$row <= $steps_y} {incr row} {
         lappend grid [list $x $y]
     }
 }
+# A grid group moves to the nearest free place beside an ungated clk sink (a register or a clock
+# gate) within SPARE_SNAP of its point, so that its flip-flops join a leaf of the tree nearby.
+set ungated_sinks {}
+foreach iterm [[port_net clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend ungated_sinks [centre [$iterm getInst]]
+    }
+}
+set snap [dbu $::env(SPARE_SNAP)]
 set index 0
 foreach point $grid {
-    lappend places [list [format g%02d $index] {*}$point grid]
+    lassign $point x y
+    set best ""
+    set best_distance $snap
+    foreach sink $ungated_sinks {
+        lassign $sink sink_x sink_y
+        foreach offset [list [dbu 12] [dbu -12]] {
+            set distance [expr {hypot($sink_x + $offset - $x, $sink_y - $y)}]
+            if {$distance < $best_distance && [is_free [expr {$sink_x + $offset}] $sink_y $reach grid]} {
+                set best [list [expr {$sink_x + $offset}] $sink_y]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best ne ""} {
+        lassign $best x y
+    }
+    lappend places [list [format g%02d $index] $x $y grid]
     incr index
 }
 
-# Flip-flops: a reset and a set one in each cluster group, and the rest of SPARE_FLOPS spread over
-# the grid groups, one or two each.
+# Flip-flops: a reset and a set one in each cluster group that holds flip-flops, and the rest of
+# SPARE_FLOPS spread over the grid groups, one or two each.
 set grid_groups [llength $grid]
 if {$grid_groups == 0} {
     utl::error FLW 964 "no free place for a spare group on the grid"
 }
-set grid_flops [expr {min(max($::env(SPARE_FLOPS) - 2 * $::env(SPARE_CLUSTER_GROUPS), $grid_groups), 2 * $grid_groups)}]
+set cluster_flops [expr {2 * [llength [lsearch -all -index 3 $places cluster]]}]
+set grid_flops [expr {min(max($::env(SPARE_FLOPS) - $cluster_flops, $grid_groups), 2 * $grid_groups)}]
 
 # clock, scan enable and the clk chains' links
 set clock_net [port_net clk]
@@ -273,7 +301,7 @@ foreach place $places {
     }
     if {$kind eq "cluster"} {
         lappend cells [list flop_reset $reset_flop_master flop] [list flop_set $set_flop_master flop]
-    } else {
+    } elseif {$kind eq "grid"} {
         set flops_here [expr {($grid_index * $extra_flops) % $grid_groups < $extra_flops ? 2 : 1}]
         incr grid_index
         for {set copy 0} {$copy < $flops_here} {incr copy} {

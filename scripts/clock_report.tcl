@@ -115,6 +115,10 @@ foreach clock {clk reg_clk} {
     set srams {}
     set sink_slews {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        # spare flip-flops hang on whichever ungated leaf is nearest and are not the design's registers
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
         set arrival [get_property $pin arrival_max_rise]
         lappend sink_slews [get_property $pin slew_max]
         if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
