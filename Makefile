@@ -494,6 +494,31 @@ eqcheck-test: $(FLOW_DIR)/place.def
 	status=$$?; test $$status -eq 1 || { echo "eqcheck-test: exit $$status, 1 expected"; exit 1; }; \
 	echo "eqcheck-test: the changed netlist fails, as it must: $$(grep -m1 swapped $(FLOW_DIR)/eqcheck_test/netlist.log)"
 
+# The first placement with spares, before anything is routed: the sign-off command's early checks
+# and its equivalence and structure checks on the placed netlist, and the scan shift simulation
+# through every chain with the spare flip-flops in them.
+SPARES_CHECK = $(BUILD)/spares_check
+
+spares-check: $(FLOW_DIR)/place.def $(SRAM_MODELS)
+	rm -rf $(SPARES_CHECK)
+	mkdir -p $(SPARES_CHECK)/layout
+	cp $(FLOW_DIR)/place.def $(SPARES_CHECK)/layout/final.def
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=$(SPARES_CHECK)/place.v $(LAYOUT_RUN) flow/placed_netlist.tcl \
+		> $(SPARES_CHECK)/netlist.log 2>&1 || { tail -5 $(SPARES_CHECK)/netlist.log; exit 1; }
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(SPARES_CHECK)/early > $(SPARES_CHECK)/early.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(SPARES_CHECK)/layout --only equiv,structure --out $(SPARES_CHECK)/logic \
+		> $(SPARES_CHECK)/logic.log 2>&1 || status=1; \
+	tail -2 $(SPARES_CHECK)/early.log $(SPARES_CHECK)/logic.log; \
+	exit $$status
+	$(call scan_run,$(SPARES_CHECK)/place.v,$(SPARES_CHECK)/scan)
+	@cat $(SPARES_CHECK)/scan/chains.log
+	@grep -E 'SCAN SIM' $(SPARES_CHECK)/scan/sim.log || tail -5 $(SPARES_CHECK)/scan/sim.log
+	@test "$$(cat $(SPARES_CHECK)/scan/chains.status)$$(cat $(SPARES_CHECK)/scan/sim.status)" = 00 \
+		&& grep -qx 'SCAN SIM PASS' $(SPARES_CHECK)/scan/sim.log
+
+.PHONY: spares-check
+
 # pictures of the placed and the routed layout
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -517,40 +542,43 @@ include eco/revb.mk
 include tools/checks.mk
 include tools/power.mk
 
-# sign-off of one product: the command on both variants side by side, each with its log beside its
-# report, and the product's own checks meanwhile
-signoff-product: gds views eco
+# the product's own checks on its three databases, and revision B's figures against the eco level's
+checks-product: gds views eco revb revb-views
 	@status=0; \
-	mkdir -p $(BUILD)/signoff; \
-	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco || status=1; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/base.log $(BUILD)/signoff/eco.log; \
+	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco checks-revb || status=1; \
 	exit $$status
 
-# both products: their layouts and ECOs side by side after the shared kit views, then the sign-off
-# of one product after the other, so that no more than two sign-off runs share the machine
+# Both products: their layouts, ECOs and revision B side by side after the shared kit views, then the
+# six sign-off runs, two at a time, beside the own checks of one product after the other.
 layouts:
 	$(MAKE) --no-print-directory kit $(KIT_LYT) $(LATE_KIT_FILES)
 	@status=0; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq gds views eco > $(SHARED_BUILD)/layout_bodensee_acq.log 2>&1 & five=$$!; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 gds views eco > $(SHARED_BUILD)/layout_bodensee_acq4.log 2>&1 & four=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq gds views eco revb revb-views > $(SHARED_BUILD)/layout_bodensee_acq.log 2>&1 & five=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 gds views eco revb revb-views > $(SHARED_BUILD)/layout_bodensee_acq4.log 2>&1 & four=$$!; \
 	wait $$five || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq.log; }; \
 	wait $$four || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq4.log; }; \
 	exit $$status
 
+SIGNOFF_LEVELS = signoff/bodensee_acq.toml:base signoff/bodensee_acq.toml:eco \
+	signoff/bodensee_acq.toml:revb:$(SHARED_BUILD)/revb/design.json \
+	signoff/bodensee_acq4.toml:base signoff/bodensee_acq4.toml:eco \
+	signoff/bodensee_acq4.toml:revb:$(SHARED_BUILD)/bodensee_acq4/revb/design.json
+
 signoff: layouts
 	@status=0; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq signoff-product || status=1; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 signoff-product || status=1; \
+	bash scripts/signoff_levels.sh $(SHARED_BUILD)/signoff_logs $(SIGNOFF_LEVELS) > $(SHARED_BUILD)/signoff_levels.log 2>&1 & levels=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq checks-product || status=1; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 checks-product || status=1; \
+	wait $$levels || status=1; \
+	cat $(SHARED_BUILD)/signoff_levels.log; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq revb-compare || status=1; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 revb-compare || status=1; \
 	exit $$status
 
 ci:
 	bash scripts/ci.sh
 
-.PHONY: signoff signoff-product layouts layout-picture ci
+.PHONY: signoff checks-product layouts layout-picture ci
 
 # the small picture of each product's routed layout that the README shows
 LAYOUT_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),layout4,layout).png

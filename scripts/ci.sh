@@ -61,6 +61,25 @@ five_lanes() {
   step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test &
   step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early &
   wait
+
+  # revision B: the patched copy's function, its synthesis with the proof, and the early checks on
+  # that netlist
+  step revb-copy make revb-src
+  if step_passed revb-copy; then
+    step revb-function signoff run signoff/bodensee_acq.toml -D design=build/revb/design.json \
+      --only lock,design,bench,coverage,mutants --out build/revb/signoff_function &
+    step revb-synth make revb-synth-proof &
+    wait
+  else
+    not_run revb-function "no patched copy"
+    not_run revb-synth "no patched copy"
+  fi
+  if step_passed revb-synth; then
+    step revb-early signoff run signoff/bodensee_acq.toml -D variant=revb -D design=build/revb/design.json \
+      --early build/revb/synth/bodensee_acq.v --out build/revb/signoff_early
+  else
+    not_run revb-early "no patched netlist"
+  fi
 }
 
 four_lanes() {
@@ -75,6 +94,14 @@ four_lanes() {
 
   step acq4-early signoff run signoff/bodensee_acq4.toml --early build/bodensee_acq4/flow/place.def \
     --out build/bodensee_acq4/signoff_early
+
+  step acq4-revb-copy make acq4-revb-src
+  if step_passed acq4-revb-copy; then
+    step acq4-revb-bench signoff run signoff/bodensee_acq4.toml -D design=build/bodensee_acq4/revb/design.json \
+      --only lock,design,bench --out build/bodensee_acq4/revb/signoff_bench
+  else
+    not_run acq4-revb-bench "no patched copy"
+  fi
 }
 
 five_lanes &
@@ -85,7 +112,8 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model cases kit function flow flow-checks-fail early acq4-function acq4-flow acq4-early; do
+for name in model cases kit function flow flow-checks-fail early revb-copy revb-function revb-synth revb-early \
+  acq4-function acq4-flow acq4-early acq4-revb-copy acq4-revb-bench; do
   if [ -f "$logs/$name.result" ]; then
     read -r status seconds rest < "$logs/$name.result"
   else

@@ -2,12 +2,14 @@ include = ["signoff/bodensee_acq4.limits.toml", "signoff/block.toml", "signoff/$
 name = "bodensee_acq4-$variant"
 design = "$design"
 
-# base is the closed layout and eco its move to the late kit; -D layout=DIR judges a copy, and
-# -D design=FILE the patched copy of revision B
+# base is the closed layout, eco its move to the late kit and revb revision B on it by a metal-only
+# ECO, run with -D design=FILE, the design file of revision B's patched copy; -D layout=DIR judges a
+# copy
 [vars]
 variant = "base"
 design = "bodensee_acq4.json"
 layout = "build/bodensee_acq4/flow"
 netlist = "build/bodensee_acq4/synth"
 eco = "build/bodensee_acq4/eco"
+revb = "build/bodensee_acq4/revb"
 

@@ -1,3 +1,5 @@
+include = ["signoff/late_kit.toml"]
+
 # the closed layout moved to the late kit release by ECO
 [files]
 synth = "$netlist/bodensee_acq.v"
@@ -8,25 +10,6 @@ gds = "$eco/bodensee_acq.gds"
 start = "$eco/start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 reason = "the ECO resizes cells and adds hold buffers and antenna diodes on the closed database; ports, pins, outline, logic and the clock tree are those of the closed layout"
-
-# corners with the late kit's raised wire capacitance
-[[corner]]
-name = "ss_100C_1v60"
-role = "slow"
-rc = "max"
-rcx = "build/late_kit/rules.openrcx.sky130A.max.calibre"
-
-[[corner]]
-name = "tt_025C_1v80"
-role = "typical"
-rc = "nom"
-rcx = "build/late_kit/rules.openrcx.sky130A.nom.calibre"
-
-[[corner]]
-name = "ff_n40C_1v95"
-role = "fast"
-rc = "min"
-rcx = "build/late_kit/rules.openrcx.sky130A.min.calibre"
 
 # changed instances against the closed layout
 [[goal]]
