@@ -46,7 +46,7 @@ revb-bench: $(REVB_DESIGN)
 REVB_LAYOUT = $(REVB_DIR)/layout
 REVB_RTL_FILES = $(shell test -f $(REVB_DESIGN) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_DESIGN))
 REVB_NETLIST = $(REVB_SYNTH_DIR)/$(TOP).v
-REVB_LAYOUT_INPUTS = $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(REVB_NETLIST) eco/revb/patch.txt eco/revb_map.tcl eco/revb_route.tcl \
+REVB_LAYOUT_INPUTS = $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(REVB_NETLIST) eco/revb/nets_$(PRODUCT).txt eco/revb/patch.txt eco/revb_map.tcl eco/revb_route.tcl eco/revb_proof_names.tcl \
 	eco/revb_nets.py flow/pre_global_route.tcl $(LATE_KIT_FILES) $(KIT_VIEWS) constraints/func.sdc tools/tools.mk
 REVB_RUN = REVB_DIR=$(REVB_LAYOUT) LATE_KIT_DIR=$(LATE_KIT_DIR) SLOW_LIB_FILES="$(SS_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_HOOKS=flow $(FLOW_TOOL_VARS) $(LAYOUT_RUN)
@@ -56,7 +56,7 @@ $(REVB_LAYOUT)/inputs.sha256: $(ECO_DIR)/eco.def revb-synth FORCE
 
 $(REVB_LAYOUT)/rewired.odb: $(REVB_LAYOUT)/inputs.sha256
 	rm -rf $(REVB_LAYOUT)/proof $(REVB_LAYOUT)/rewired.* $(REVB_LAYOUT)/revb.*
-	REVB_START_ODB=$(ECO_DIR)/eco.odb REVB_PATCH=eco/revb/patch.txt $(REVB_RUN) eco/revb_map.tcl \
+	REVB_START_ODB=$(ECO_DIR)/eco.odb REVB_PATCH="eco/revb/nets_$(PRODUCT).txt eco/revb/patch.txt" $(REVB_RUN) eco/revb_map.tcl \
 		> $(REVB_LAYOUT)/map.log 2>&1 || { tail -20 $(REVB_LAYOUT)/map.log; exit 1; }
 	grep -E '\[INFO ECO-' $(REVB_LAYOUT)/map.log
 
@@ -68,7 +68,8 @@ $(REVB_LAYOUT)/patch_nets_check.rpt: $(REVB_LAYOUT)/rewired.odb eco/revb_nets.py
 
 # the rewired netlist against the patched RTL, before anything is routed
 $(REVB_LAYOUT)/proof.log: private SYNTH_DIR = $(REVB_SYNTH_DIR)
-$(REVB_LAYOUT)/proof.log: $(REVB_LAYOUT)/rewired.odb
+$(REVB_LAYOUT)/proof.log: $(REVB_LAYOUT)/rewired.odb eco/revb_proof_names.tcl
+	NETLIST_EDIT=$(abspath eco/revb_proof_names.tcl) REVB_REGISTERS=$(abspath $(REVB_LAYOUT))/registers.txt \
 	$(EQCHECK_RUN) $(REVB_LAYOUT)/proof $(REVB_LAYOUT)/rewired.odb "$(LANES)" \
 		$(REVB_RTL_FILES) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@

@@ -40,9 +40,14 @@ proc place_of {inst} {
 set nets {}
 set gates {}
 set rewires {}
-set file [open $::env(REVB_PATCH)]
+set text ""
+foreach path $::env(REVB_PATCH) {
+    set file [open $path]
+    append text [read $file]
+    close $file
+}
 set number 0
-foreach line [split [read $file] \n] {
+foreach line [split $text \n] {
     incr number
     set line [string trim $line]
     if {$line eq "" || [string match #* $line]} {
@@ -61,8 +66,11 @@ foreach line [split [read $file] \n] {
         gate {
             set pins {}
             set near ""
+            set register ""
             foreach word [lrange $words 2 end] {
-                if {[regexp {^near=(\w+)$} $word -> name]} {
+                if {[regexp {^register=([\w.]+)$} $word -> name]} {
+                    set register $name
+                } elseif {[regexp {^near=(\w+)$} $word -> name]} {
                     set near $name
                 } elseif {[regexp {^([A-Z_0-9]+)=(\w+)$} $word -> pin name]} {
                     dict set pins $pin $name
@@ -70,7 +78,7 @@ foreach line [split [read $file] \n] {
                     utl::error ECO 105 "line $number: $word is not PIN=NET or near=NET"
                 }
             }
-            lappend gates [list [lindex $words 1] $pins $number $near]
+            lappend gates [list [lindex $words 1] $pins $number $near $register]
         }
         rewire {
             lassign $words - reference name
@@ -81,7 +89,6 @@ foreach line [split [read $file] \n] {
         }
     }
 }
-close $file
 
 # spares of the cluster by kind, from their names spare_cN_KIND_COPY or spare_cN_flop_KIND
 set free {}
@@ -96,6 +103,7 @@ foreach inst [$block getInsts] {
 # else to the pins that it meets on nets of the database and to those already placed by the patch,
 # in the order of the list.
 set used {}
+set registers {}
 set patch_places {}
 proc net_places {net} {
     set places {}
@@ -105,7 +113,7 @@ proc net_places {net} {
     return $places
 }
 foreach gate $gates {
-    lassign $gate kind pins number near
+    lassign $gate kind pins number near register
     if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
         utl::error ECO 107 "line $number: no free spare $kind in the cluster"
     }
@@ -139,6 +147,9 @@ foreach gate $gates {
     }
     dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
     lappend used [list $best $pins $number]
+    if {$register ne ""} {
+        lappend registers [list [$best getName] $register]
+    }
     dict for {pin name} $pins {
         set iterm [$best findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -269,5 +280,12 @@ dict for {name net} $nets {
         [[$driver getMTerm] getName] $capacitance $slew]
 }
 close $report
+
+# the spare flip-flops that stand for registers of the patched RTL, for the proof
+set file [open $out/registers.txt w]
+foreach pair $registers {
+    puts $file $pair
+}
+close $file
 
 write_db $out/rewired.odb

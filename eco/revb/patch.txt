@@ -1,11 +1,13 @@
 # Revision B as gates on the spare cells of the cluster, against the eco database of either product.
 #
-#   net NAME INSTANCE/PIN     a net of the database, found by a pin on it
-#   gate KIND PIN=NET ... [near=NET]
+#   net NAME INSTANCE/PIN     a net of the database, found by a pin on it; the nets are each
+#                             product's own (nets_PRODUCT.txt), read ahead of this list
+#   gate KIND PIN=NET ... [near=NET] [register=NAME]
 #                             a spare of that kind (the role in its name) with its pins on these nets,
 #                             taken nearest to the pins of the near net where one is named; a net not
 #                             named by a net line is new, and a flip-flop's Q keeps its chain net,
-#                             which the patch then names
+#                             which the patch then names; a flip-flop's register is the patched RTL's
+#                             register that it stands for, by which the proof pairs them
 #   rewire INSTANCE/PIN NET   a pin of the database moved onto a net of the patch
 #
 # A pin left out keeps the group's low tie; high names the group's high tie. An o21ai with B1 high is
@@ -16,26 +18,6 @@
 # decodes stand at the register port's registers and the rest at the read-data register. Where the
 # two lie apart (the derivative's register port is at the south edge, 500 um away), the four nets
 # between them are driven by buffers.
-
-# register port
-net address_0 u_register_port.address[0]$_DFF_P_/Q
-net address_1 u_register_port.address[1]$_DFF_P_/Q
-net address_2 u_register_port.address[2]$_DFF_P_/Q
-net address_3 u_register_port.address[3]$_DFF_P_/Q
-net address_4 u_register_port.address[4]$_DFF_P_/Q
-net address_5 u_register_port.address[5]$_DFF_P_/Q
-net address_6 u_register_port.address[6]$_DFF_P_/Q
-net address_7 u_register_port.address[7]$_DFF_P_/Q
-net write u_register_port.write$_DFF_P_/Q
-net wdata_0 u_register_port.wdata[0]$_DFF_P_/Q
-net wdata_1 u_register_port.wdata[1]$_DFF_P_/Q
-
-# core
-net rdata_load u_registers.u_rdata_gate.g_drive_4.u_cell/GATE
-net handoff_fire u_handoff.handoff_valid$_DFF_PP0_/D
-net core_reset u_registers.response$_DFFE_PP0P_/RESET_B
-net rdata_0 u_registers.rdata[0]$_DFF_P_/D
-net rdata_1 u_registers.rdata[1]$_DFF_P_/D
 
 # address decodes at the register port
 gate o21ai A1=address_7 A2=address_6 B1=high Y=upper_zero_a near=address_0
@@ -78,11 +60,11 @@ rewire u_registers.rdata[1]$_DFF_P_/D rdata_1_patched
 gate nand2 A=write_clear_0_far B=rdata_load Y=keep_new near=rdata_0
 gate a21oi A1=new A2=keep_new B1=handoff_fire Y=new_next_n near=rdata_0
 gate inv A=new_next_n Y=new_next near=rdata_0
-gate flop_set D=new_next SET_B=core_reset Q=new near=rdata_0
+gate flop_set D=new_next SET_B=core_reset Q=new near=rdata_0 register=u_registers.candidate_new
 
 # MISSED: set by a copy while NEW is set, cleared by a write of 1 and by a core reset
 gate nand2 A=write_clear_1_far B=rdata_load Y=keep_missed near=rdata_0
 gate nand2 A=handoff_fire B=new Y=copy_missed_n near=rdata_0
 gate nand2 A=missed B=keep_missed Y=missed_held_n near=rdata_0
 gate nand2 A=copy_missed_n B=missed_held_n Y=missed_next near=rdata_0
-gate flop_reset D=missed_next RESET_B=core_reset Q=missed near=rdata_0
+gate flop_reset D=missed_next RESET_B=core_reset Q=missed near=rdata_0 register=u_registers.candidate_missed
