@@ -588,3 +588,26 @@ layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/readme_picture.log; exit 1; }
+
+# pictures of the routed layout with the spare groups marked (grid yellow, cluster red), and of
+# revision B's patch (used spares red, the rest of the cluster yellow)
+SPARES_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),spares4,spares).png
+REVB_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),revb4,revb).png
+
+spares-picture: $(SPARES_PICTURE)
+revb-picture: $(REVB_PICTURE)
+
+$(SPARES_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl scripts/mark_picture.py
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/spares_plain.png PICTURE_WIDTH=900 PICTURE_DIE=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/spares_picture.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/spares_picture.log; exit 1; }
+	python3 scripts/mark_picture.py $(FLOW_DIR)/spares_plain.png --def $< --mark '^spare_g:yellow' --mark '^spare_c:red' -o $@
+
+$(REVB_PICTURE): $(REVB_LAYOUT)/revb.def flow/picture.tcl scripts/mark_picture.py
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REVB_LAYOUT)/revb_plain.png PICTURE_WIDTH=900 PICTURE_DIE=1 \
+		PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(REVB_LAYOUT)/revb_picture.log 2>&1 \
+		|| { tail -5 $(REVB_LAYOUT)/revb_picture.log; exit 1; }
+	python3 scripts/mark_picture.py $(REVB_LAYOUT)/revb_plain.png --def $< --mark '^spare_c:yellow' \
+		--mark "^($$(awk 'NR > 1 {printf "%s%s", sep, $$2; sep = "|"}' $(REVB_LAYOUT)/spares_used.rpt))$$:red" -o $@
+
+.PHONY: spares-picture revb-picture
