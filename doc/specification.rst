@@ -709,3 +709,54 @@ With the OR after the selection and gated by a read, a write still loads plain `
 
 The change comes to 30 two-input gates (three of them inverters) and two flip-flops, one reset to 1 and one to 0.
 The address decodes take 11 gates, the clear strobes 4, the next-state terms 7, the read terms 6 and the OR into the read-data register 2.
+The gate list that the ECO maps, ``eco/revb/patch.txt``, builds the same function from 30 spare gates and 4 spare buffers in the cluster (see Spare cells), in the forms that the spares offer.
+
+Spare cells
+===========
+
+Both products carry spare cells in their base layers from release 1.4, so that a later change can be made in the metal layers alone.
+They go in after global placement (``flow/spares.tcl``), as groups of 16 cells:
+
+.. list-table:: A spare group
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - logic
+   * - ``mux2_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``buf_2``
+     - 1 each
+     - logic; a ``mux2`` with A0 low is an AND2, an ``o21ai`` with B1 high a NOR2
+   * - ``buf_4``
+     - 1
+     - drives a long patch net
+   * - ``dlymetal6s2s_1``
+     - 1
+     - hold
+   * - ``sdfrtp_1``
+     - 1 or 2
+     - register reset to 0; in the cluster one ``sdfrtp_1`` and one ``sdfstp_1`` (set to 1)
+   * - ``conb_1``
+     - 1
+     - ties every input of the group low, and the flip-flops' reset or set pin high
+
+Every master is kept by the late kit release, and the combinational cells are at drive 2 or more, because a patch net can run 300 to 600 um and no driver can be resized or buffered once the base layers are fixed.
+
+Groups stand on a grid of 300 um (``SPARE_PITCH``) centred on the core across and on the centre band up and down, wherever the standard-cell area is clear of the SRAMs by twice their halo, of the channel blockages and of the handoff region.
+Each grid group moves to the nearest free place beside an ungated ``clk`` register or clock gate within 150 um of its point, so that its flip-flops join a leaf of the tree nearby.
+A cluster of seven groups stands beside the control logic, at the read-data register of ``u_registers`` and the register port's address and write registers.
+Where those lie more than 200 um apart, as on the derivative, whose register port is at the south edge, four groups stand at the read-data register and three, without flip-flops, at the register port.
+The cluster holds at least twice revision B's patch.
+
+The spare flip-flops are links of the ``clk`` scan chains, each after the nearest ``clk`` register whose output goes straight to the next link, and clock sinks on an ungated leaf of ``clk``.
+The tree is built without them (``flow/cts.tcl``), and each then joins the leaf of the nearest ungated register within 80 um, or else of the nearest ungated clock gate, so the spares change neither the tree nor its balance.
+Their reset or set pins are tied high, so that using one changes neither the tree nor a chain.
+The gates and tie cells are held with ``dont_touch`` against repair and the late-kit ECO, while the flip-flops stay free, since a held sink stops the tree builder.
+The equivalence proofs take unused spare flip-flops out of their copy of the netlist and join their links, because scan is held off there and nothing reads them.
+
+An ECO uses spares by name (``spare_<group>_<cell>_<copy>``): its gate list names the kind of each gate and the nets of its pins, and the mapping takes the free spare of that kind nearest to a named net of the database (``eco/revb_map.tcl``).
+An input leaves the group's tie net, an output drives a new net, and a used flip-flop keeps its chain net as its output, so its link stays.
+Every patch net is read at ss with the late kit's wire capacitance before routing, against its driver's limit and the 1.5 ns slew limit (``eco/revb_nets.py``).
