@@ -174,3 +174,16 @@ $(REVB_SYNTH_DIR)/proof.log: revb-synth
 revb-synth-proof: $(REVB_SYNTH_DIR)/proof.log
 
 .PHONY: revb-synth-proof
+
+# the patch-net check on a net over its limits, and the comparison on a revb level that loses 70 ps
+# against eco with a patch path of 0.812 ns, must fail
+revb-checks-test:
+	@! python3 eco/revb_nets.py tests/cases/revb/patch_nets_over.rpt --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--slew 1.5 -o $(BUILD)/revb_nets_test.rpt > /dev/null || { echo "revb-checks-test: the net over its limits passes"; exit 1; }
+	@grep -q '^MISS revb_read_status' $(BUILD)/revb_nets_test.rpt || { echo "revb-checks-test: the net over its limits is not named"; exit 1; }
+	@! python3 eco/revb_compare.py --eco tests/cases/revb/eco_report.json --revb tests/cases/revb/revb_report.json \
+		--paths tests/cases/revb/patch_paths_short.rpt > $(BUILD)/revb_compare_test.log || { echo "revb-checks-test: the comparison passes"; exit 1; }
+	@test "$$(grep -c '^MISS' $(BUILD)/revb_compare_test.log)" = 2 || { echo "revb-checks-test: not both misses found"; exit 1; }
+	@echo "revb-checks-test: the net over its limits and the comparison's two misses fail, as they must"
+
+.PHONY: revb-checks-test

@@ -58,7 +58,7 @@ five_lanes() {
     --out build/signoff_function &
   wait
 
-  step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test &
+  step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test revb-checks-test &
   step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early &
   wait
 
