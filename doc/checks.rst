@@ -29,7 +29,23 @@ The make targets are kept in the make include under ``tools/``.
 
 ``make checks-eco`` runs the scan shift simulation, the handoff latency and the X check on the ECO's netlist, the floorplan and scan check on the ECO's DEF, and requires the ECO's count of banned instances to be 0.
 The starting utilization is not checked again there, because it is a figure of the floorplan, which the ECO keeps with the outline and every macro (sign-off's ``frozen`` check).
-``make signoff`` runs the checks of both layouts.
+``make checks-revb`` runs the same checks on revision B's database, with the patched RTL for the latency check, and ``make revb-compare`` then holds revision B to its own floors: every path through the patch keeps at least 1.0 ns of setup at ss, and the worst setup at ss in func loses at most 50 ps against the ``eco`` level's sign-off figure.
+``make signoff`` runs the checks of all three databases of both products.
+
+Revision B
+==========
+
+Revision B's ECO checks its own patch before anything is routed.
+``eco/revb_nets.py`` reads the ECO's report of every patch net and every database net that the patch loads, at ss with the late kit's wire capacitance on placement estimates, and fails a net whose capacitance passes its driver's ``max_capacitance`` in the ss Liberty or whose worst slew passes 1.5 ns.
+A driver without a limit, an unparsed line or an empty report fails too.
+The rewired netlist is proved equal to the patched RTL by the same proof as the placed netlists of CI, with the used spare flip-flops named after the RTL's registers in the proof's copy.
+``eco/revb_paths.tcl`` times the routed layout at ss in func, extracted at the late kit's rules, and reports the worst path through the output of every spare that the patch uses, and ``eco/revb_compare.py`` reads that report and both sign-off reports.
+``make revb-checks-test`` shows the net check failing on a net over its limits (``tests/cases/revb/patch_nets_over.rpt``) and the comparison failing on a level 70 ps behind ``eco`` with a patch path of 0.812 ns.
+
+Spares at placement
+===================
+
+``make spares-check`` judges the first placement with spares before anything is routed: the sign-off command's early checks on the placed DEF, its equivalence and structure checks on the placed netlist, and the scan shift simulation above through every chain with the spare flip-flops in it.
 
 Scan shift simulation
 =====================

@@ -446,6 +446,19 @@ Software reads a consistent list as follows:
 On revision A the number 0x0A is unused and reads 0, and ``CAND_STATUS`` reads 0 too.
 Software must therefore read ``REVISION`` before it relies on ``NEW``, because on revision A the procedure above would accept every list.
 
+Revision B is made on each product's late-kit layout by a metal-only ECO, so a chip moves from revision A to revision B without a change of base layers: the cells, fill cells, pins and outline are those of the ``eco`` layout, and only met1 to met4 and their vias differ.
+``make revb revb-views`` writes revision B's layout to ``build/revb/layout`` and its views (GDS, LEF, Liberty and SPEF for ss and ff at the late kit's rules, netlist and SDC) to ``build/revb/layout/views``, and ``make acq4-revb acq4-revb-views`` the derivative's to ``build/bodensee_acq4/revb/layout``.
+The views keep the names and folders of the other variants' views, so the chip tells the revision by folder.
+The interface of the views is that of the ``eco`` variant, and revision B's new paths all start and end inside the block.
+
+Spare cells
+===========
+
+From release 1.4 both products carry spare cell groups in their base layers for later metal-only changes: 29 groups on the five-lane block and 25 on the derivative, with 50 and 44 spare flip-flops (the specification, Spare cells).
+The spares draw no switching power but at the spare flip-flops' clock pins (about 0.35 mW at 90 MHz by the plan's estimate), and add 4,667 um2 and 4,048 um2 of cells inside the same outline.
+The spare flip-flops are links of the ``clk`` scan chains, so chains 0 to 6 are longer by their count (727 to 740 flip-flops on the five-lane block, 647 to 661 on the derivative), and the test program's chain lengths come from the netlist views.
+A change that uses spares keeps the chains: a used flip-flop stays in its place in the chain.
+
 Open items
 ==========
 
