@@ -73,8 +73,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 # Spare cell groups go in once the cells are placed: on a grid over the standard-cell area, each
 # moved beside an ungated clk sink within SPARE_SNAP, and in a denser cluster at the read-data and
 # register-port registers, split where they lie apart, with about 50 flip-flops in all
-# (flow/spares.tcl). The tree is built without the spare flip-flops, which then join the nearest
-# ungated leaf (flow/cts.tcl).
+# (flow/spares.tcl). The tree is built without the spare flip-flops, which then join an ungated
+# register's leaf within SPARE_LEAF_REACH, or a clock buffer of their group's own (flow/cts.tcl).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/spares.tcl
 export SPARE_PITCH = 300
 export SPARE_CLUSTER_GROUPS = 7

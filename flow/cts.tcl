@@ -64,9 +64,9 @@ utl::info FLW 970 "[llength $gates] clock gates placed at the centres of their b
 source $::env(TOOL_HOOKS)/tree_options.tcl
 
 # spare flip-flops
-# The tree is built without them, and each is then hung on the ungated leaf net of the nearest clk
-# register or clock gate, beside which the spare groups stand. Built with them, the spares deepened
-# the whole tree of the derivative (637 buffers against 433, and 0.38 ns of skew against 0.22).
+# The tree is built without them, and each is then hung on the ungated leaf net of a clk register
+# nearby, or behind a clock buffer of its group's own. Built with them, the spares deepened the whole
+# tree of the derivative (637 buffers against 433, and 0.38 ns of skew against 0.22).
 set spare_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_*_flop_* [$inst getName]]} {
@@ -113,8 +113,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# A leaf of registers within SPARE_LEAF_REACH is taken first, since a clock gate's net may stand
-# high in the tree, and a spare that the patch uses should be clocked as the registers around it.
+# A spare takes the leaf of an ungated register within SPARE_LEAF_REACH, so that a spare that a patch
+# uses is clocked as the registers around it. A clock gate's net, which may stand high in the tree,
+# feeds only the buffer of a group that has no such register near.
 proc nearest_sink {x y registers_only} {
     set best ""
     set best_distance 1e18
@@ -133,22 +134,48 @@ proc nearest_sink {x y registers_only} {
 }
 set ::leaf_sinks $leaf_sinks
 set farthest 0
-set on_gates 0
+set far_groups {}
 foreach spare $spare_flops {
     lassign [centre $spare] x y
     lassign [nearest_sink $x $y 1] best best_distance
-    if {$best eq "" || $best_distance > [dbu $::env(SPARE_LEAF_REACH)]} {
-        lassign [nearest_sink $x $y 0] best best_distance
-        incr on_gates
+    if {$best ne "" && $best_distance <= [dbu $::env(SPARE_LEAF_REACH)]} {
+        [$spare findITerm CLK] connect [[$best findITerm CLK] getNet]
+        set farthest [expr {max($farthest, $best_distance)}]
+        continue
     }
-    if {$best eq ""} {
-        utl::error FLW 973 "no ungated clk leaf for [$spare getName]"
-    }
-    set farthest [expr {max($farthest, $best_distance)}]
-    [$spare findITerm CLK] connect [[$best findITerm CLK] getNet]
+    regexp {^(spare_[a-z]\d+)_} [$spare getName] -> group
+    dict lappend far_groups $group $spare
 }
-utl::info FLW 974 [format "%d spare flip-flops hung on ungated clk leaves, %d beside a clock gate, the farthest %.0f um from its sink" \
-    [llength $spare_flops] $on_gates [microns $farthest]]
+
+# A group with no register leaf within reach gets a clock buffer of its own, placed beside the
+# nearest ungated register or clock gate and fed from its leaf, so that the leaf takes one more input
+# pin and the long wire hangs on the buffer's output. Hung on the far leaf directly, four spare
+# flip-flops of the derivative had 225 ps of clock slew at tt against sign-off's 150 ps, and with the
+# buffer beside the group, its input wire on the leaf slowed the five-lane handoff registers' clock
+# to 355 ps, or on the leaf's own input net added 0.2 ns of skew to the subtrees below it. A
+# clkbuf_4 left the far spares at 176 ps, so the buffer is a clkbuf_8.
+set block [ord::get_db_block]
+foreach {group flops} $far_groups {
+    lassign [centre [lindex $flops 0]] x y
+    lassign [nearest_sink $x $y 0] best best_distance
+    if {$best eq ""} {
+        utl::error FLW 973 "no ungated clk leaf for the spares of $group"
+    }
+    lassign [centre $best] sink_x sink_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${group}_clock]
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm CLK] getNet]
+    set net [odb::dbNet_create $block ${group}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach flop $flops {
+        [$flop findITerm CLK] connect $net
+    }
+}
+global_connect
+utl::info FLW 974 [format "%d spare flip-flops on ungated register leaves within %.0f um, %d groups behind a clock buffer of their own" \
+    [expr {[llength $spare_flops] - [llength [concat {*}[dict values $far_groups]]]}] [microns $farthest] [dict size $far_groups]]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
