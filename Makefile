@@ -598,16 +598,16 @@ spares-picture: $(SPARES_PICTURE)
 revb-picture: $(REVB_PICTURE)
 
 $(SPARES_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl scripts/mark_picture.py
-	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/spares_plain.png PICTURE_WIDTH=900 PICTURE_DIE=1 \
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/spares_plain.png PICTURE_WIDTH=1200 PICTURE_DIE=1 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/spares_picture.log 2>&1 \
 		|| { tail -5 $(FLOW_DIR)/spares_picture.log; exit 1; }
 	python3 scripts/mark_picture.py $(FLOW_DIR)/spares_plain.png --def $< --mark '^spare_g:yellow' --mark '^spare_c:red' -o $@
 
 $(REVB_PICTURE): $(REVB_LAYOUT)/revb.def flow/picture.tcl scripts/mark_picture.py
-	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REVB_LAYOUT)/revb_plain.png PICTURE_WIDTH=900 PICTURE_DIE=1 \
-		PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(REVB_LAYOUT)/revb_picture.log 2>&1 \
+	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REVB_LAYOUT)/revb_plain.png PICTURE_WIDTH=1200 PICTURE_DIE=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(REVB_LAYOUT)/revb_picture.log 2>&1 \
 		|| { tail -5 $(REVB_LAYOUT)/revb_picture.log; exit 1; }
 	python3 scripts/mark_picture.py $(REVB_LAYOUT)/revb_plain.png --def $< --mark '^spare_c:yellow' \
-		--mark "^($$(awk 'NR > 1 {printf "%s%s", sep, $$2; sep = "|"}' $(REVB_LAYOUT)/spares_used.rpt))$$:red" -o $@
+		--mark "^($$(awk 'NR > 1 {printf "%s%s", sep, $$2; sep = "|"}' $(REVB_LAYOUT)/spares_used.rpt))$$:red" --size 4 -o $@
 
 .PHONY: spares-picture revb-picture
