@@ -267,3 +267,63 @@ Failures seen
 ``make power-test`` writes the netlist with ``handoff_valid`` loaded from a tie cell, and the testbench stopped at 1 us with 121 errors, the first ``unexpected handoff at edge 19``, so no report was written.
 Once during development, the placed DEF was read with the SAIF of the final netlist, and the report stopped because 1,295 of 121,074 pins (1.07%) had no activity.
 The summary was also given the final stage's cell table without its clock buffers, and then cut off in mid-line, and stopped both times without a report (``no clock buffer at stage final``, and ``7 fields, 8 expected``).
+
+Power report of release 1.3
+===========================
+
+``make power`` had not run since release 1.1.
+Its traced build stopped with Verilator's internal error ``V3Localize.cpp:210: AstVarRef not under function`` at line 1544 of the testbench, the ``forever`` loop in a ``fork ... join_none`` that toggles ``clk``.
+The tree dumped before that stage holds the loop's ``__Vm_traceActivity`` assignments in the scope beside its functions instead of inside one.
+An untraced build passes, and so does a traced one with ``-fno-gate`` or with the loop moved out of the fork.
+The power build now takes a copy of the testbench with that loop replaced by an empty block, and ``scripts/power_bench.sv`` drives ``clk`` from a loop of its own at the same period and opens the SAIF file.
+The cell models' local signals are left out of the trace, which halves the traced signals, and all of Verilator's optimizations stay on (tools/README.rst).
+
+The report was run on the routed five-lane layout of run b4, which the base release run of release 1.3 signed off (``final.def`` with SHA-256 ``bd6a9f66``, kept in release 1.3's build folder)::
+
+    make power POWER_LAYOUT=/var/cache/bodensee_acq/rel13_build/flow POWER_DIR=build/power_work/b4 POWER_THREADS=3
+
+The workload passed (216,959 cycles, 17,019-cycle sweeps), all 126,575 connected pins of the logic cells had simulated activity, and the target took 15 minutes: 5.1 minutes to build, 9.5 minutes for the workload on one thread and about 20 seconds for the report.
+
+.. table:: Run b4 at tt_025C_1v80 in the workload, mW
+
+   ======================  ===========  ====================
+   Class                   Report       Sign-off, same
+                                        layout
+   ======================  ===========  ====================
+   macros                  61.41        61.41
+   sequential              15.42        14.96
+   combinational           20.19        19.89
+   clock network           9.10         9.35
+   total                   106.12       105.62
+   internal                35.83        35.74
+   switching               25.20        24.78
+   leakage                 0.094        0.094
+   ======================  ===========  ====================
+
+The total reads 0.5% above sign-off, as at release 1.0, and most of the gap is switching power (0.42 of 0.50 mW).
+The report counts a clock gate's internal power as sequential and its output switching as clock network, so these two classes are compared together: 24.52 mW against 24.31 mW.
+
+Failures seen
+-------------
+
+.. table:: Builds tried on the netlist of the five-lane layout
+
+   =====================================  ==========  ========================================
+   Build                                  Build       Outcome
+   =====================================  ==========  ========================================
+   testbench as is, traced                2 min       internal error (V3Localize)
+   ``--no-sched-zero-delay``              2 min       same error (passes on the RTL)
+   tracing off for the testbench files    3.6 min     runs in 88 s, but traces 1,611 signals
+   ``-fno-gate``                          6.0 min     workload not finished after 33 minutes
+   poppy ``verilate``                     17 s        workload not finished after 52 minutes
+   own clock loop, every signal traced    7.3 min     workload not finished after 30 minutes
+   own clock loop, cell pins traced       5.1 min     workload 9.5 minutes, ``BENCH PASS``
+   =====================================  ==========  ========================================
+
+With tracing off for the testbench's files, the netlist's signals inherit the setting of the ``dut`` instance once they are inlined, so the trace held 1,611 signals only.
+The runs that had not finished were stopped there, because with their builds they had taken about 40 minutes or more, the time allowed for the whole target.
+
+``build/flow/final.def`` was replaced by another layout during one run, and its report then stopped because 1,863 of 127,442 pins (1.46%) had no activity: the netlist had been written from one layout and the report read the other.
+A run on that other layout, which is not signed off, gave 107.24 mW and took 17 minutes at two threads.
+The failing case of ``make power-test`` was run by hand in ``build/power_work``: the netlist with ``handoff_valid`` tied high stopped the workload with 137 errors, the first ``unexpected handoff at edge 21``, and ``make`` exited 2 without a report.
+``make power-test`` itself, the stages ``place`` and ``cts``, and the four-lane derivative were not run.
