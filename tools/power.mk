@@ -1,6 +1,6 @@
 # power report of a layout stage in the workload, included by the top Makefile
 # needs BUILD, FLOW_DIR, PLATFORM_DIR, CELL_LIB_DIR, SRAM_DIR, SRAMS, SRAM_LEFS, RC_RULES_DIR, LAYOUT_EXE and
-# content_stamp from the top Makefile, BENCH_* from sim.mk and GATE_MODELS from checks.mk
+# content_stamp from the top Makefile, BENCH_* and CELL_VERILOG from sim.mk and GATE_MODELS from checks.mk
 
 POWER_LAYOUT ?= $(FLOW_DIR)
 POWER_STAGE ?= final
@@ -17,14 +17,15 @@ POWER_SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.li
 POWER_RUN = LEF_FILES="$(CHECK_LEFS)" POWER_DEF=$(POWER_DEF) POWER_STAGE=$(POWER_STAGE) \
 	$(LAYOUT_EXE) -exit -no_splash -threads $(POWER_THREADS) scripts/power_report.tcl
 
-# The simulator's verilate front end ran the workload on the routed netlist of release 1.0 in 65
-# minutes on one thread, so the netlist is built with Verilator itself, as sign-off does. The model
-# runs on one thread, which took 29 minutes on the shared machine, where four threads took 37.
-# Verilator 5.046 stops with an internal error (V3Localize) on the testbench's clock loop, whose
-# delay is a plusarg period, once the design is traced. Its optimizations are switched off (-O0)
-# except module inlining, without which the netlist's C++ grows too large to compile in hours.
-POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) -O0 -finline \
+# Verilator 5.046 stops with an internal error (V3Localize) when it traces a netlist whose clock comes
+# from the testbench's clock loop, a forever loop in a fork: after gate optimization its trace stage
+# sets the loop's activity flags outside any function. The power bench therefore drives clk from a
+# loop of its own, on a copy of the testbench with that loop taken out, so the build keeps every
+# optimization. poppy's verilate front end takes the testbench as it is, but its run had not finished
+# after 52 minutes, where this one takes 10.
+POWER_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) \
 	--x-initial unique --x-assign unique --trace-saif --trace-underscore
+POWER_CLOCK_LOOP = forever \#(period_ns / 2.0) clk = ~clk;
 
 $(POWER_DIR)/inputs.sha256: FORCE
 	@test -f $(POWER_DEF) || { echo "power: no $(POWER_DEF)"; exit 1; }
@@ -35,12 +36,23 @@ $(POWER_DIR)/netlist.v: $(POWER_DIR)/inputs.sha256 $(SRAM_LEFS)
 		|| { tail -5 $(POWER_DIR)/netlist.log; exit 1; }
 
 # the workload, traced from the top of the netlist into a SAIF file
-$(POWER_DIR)/files.f: $(POWER_DIR)/netlist.v $(SRAM_MODELS) $(BENCH_FILES)
-	printf '%s\n' 'module power_activity_dump;' '  string file;' '  initial begin' \
-		'    if (!$$value$$plusargs("saif=%s", file)) $$fatal(1, "no +saif=FILE");' \
-		'    $$dumpfile(file);' '    $$dumpvars(0, $(BENCH_TOP).dut);' '  end' 'endmodule' \
-		'bind $(BENCH_TOP) power_activity_dump activity_dump ();' > $(POWER_DIR)/activity_dump.sv
-	printf '%s\n' $(GATE_MODELS) $< $(BENCH_FILES) $(POWER_DIR)/activity_dump.sv > $@
+$(POWER_DIR)/bench/bodensee_acq_tb.sv: tb/bodensee_acq_tb.sv
+	@mkdir -p $(@D)
+	@test "$$(grep -cF '$(POWER_CLOCK_LOOP)' $<)" = 1 || { echo "power: the testbench's clock loop is not found once"; exit 1; }
+	sed 's|$(POWER_CLOCK_LOOP)|begin end|' $< > $@
+
+# The cells' local signals are left out of the trace: they are half of the signals traced, and the
+# report reads the cell pins only.
+$(POWER_DIR)/cells.vlt: $(CELL_VERILOG)/sky130_fd_sc_hd.v
+	@mkdir -p $(@D)
+	{ echo '`verilator_config'; awk -v file=$< '/\/\/ Local signals/ { first = NR } \
+		/^endmodule/ && first { printf "tracing_off -file \"%s\" -lines %d-%d\n", file, first, NR; first = 0 }' $<; } > $@
+	@grep -q tracing_off $@ || { echo "power: no local signals found in $<"; exit 1; }
+
+$(POWER_DIR)/files.f: $(POWER_DIR)/netlist.v $(SRAM_MODELS) $(BENCH_FILES) $(POWER_DIR)/bench/bodensee_acq_tb.sv \
+		scripts/power_bench.sv $(POWER_DIR)/cells.vlt
+	printf '%s\n' $(GATE_MODELS) $(POWER_DIR)/cells.vlt $< $(filter-out tb/bodensee_acq_tb.sv,$(BENCH_FILES)) \
+		$(POWER_DIR)/bench/bodensee_acq_tb.sv scripts/power_bench.sv > $@
 
 $(POWER_DIR)/obj/bench: $(POWER_DIR)/files.f
 	rm -rf $(POWER_DIR)/obj
