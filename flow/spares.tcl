@@ -369,6 +369,9 @@ foreach place $places {
         puts $report "  chain $line"
     }
 }
+# supply pins of the new cells, which the layout check at placement requires
+global_connect
+
 puts $report [format "spares groups %d cluster %d gates %d flops %d ties %d" [llength $places] \
     $::env(SPARE_CLUSTER_GROUPS) $gates_total $flops_total [llength $places]]
 close $report

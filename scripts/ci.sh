@@ -63,12 +63,12 @@ five_lanes() {
   wait
 
   # revision B: the patched copy's function, its synthesis with the proof, and the early checks on
-  # that netlist
+  # that netlist at the late kit's rules
   step revb-copy make revb-src
   if step_passed revb-copy; then
     step revb-function signoff run signoff/bodensee_acq.toml -D design=build/revb/design.json \
       --only lock,design,bench,coverage,mutants --out build/revb/signoff_function &
-    step revb-synth make revb-synth-proof &
+    step revb-synth make revb-synth-proof late-kit &
     wait
   else
     not_run revb-function "no patched copy"
