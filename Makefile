@@ -2,7 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: gds picture route-picture views run-summary transport eco
+all: gds picture route-picture views run-summary transport eco revb revb-views
 
 TOP = bodensee_acq
 

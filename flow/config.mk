@@ -82,6 +82,7 @@ export SPARE_CLUSTER_STEP = 25
 export SPARE_CLUSTER_SPLIT = 200
 export SPARE_SNAP = 150
 export SPARE_LEAF_REACH = 80
+export SPARE_LEAF_SHARE = 0
 export SPARE_FLOPS = 50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 

@@ -154,7 +154,10 @@ foreach spare $spare_flops {
 # buffer beside the group, its input wire on the leaf slowed the five-lane handoff registers' clock
 # to 355 ps, or on the leaf's own input net added 0.2 ns of skew to the subtrees below it. A
 # clkbuf_4 left the far spares at 176 ps, so the buffer is a clkbuf_8.
+# A leaf feeds at most SPARE_LEAF_SHARE group buffers (0 for no bound); a further group near it
+# takes the last of them as its source, so that the leaf's registers see no more load.
 set block [ord::get_db_block]
+set leaf_feeds {}
 foreach {group flops} $far_groups {
     lassign [centre [lindex $flops 0]] x y
     lassign [nearest_sink $x $y 0] best best_distance
@@ -162,11 +165,19 @@ foreach {group flops} $far_groups {
         utl::error FLW 973 "no ungated clk leaf for the spares of $group"
     }
     lassign [centre $best] sink_x sink_y
+    set feed [[$best findITerm CLK] getNet]
+    set fed [expr {[dict exists $leaf_feeds $feed] ? [llength [dict get $leaf_feeds $feed]] : 0}]
+    if {$::env(SPARE_LEAF_SHARE) > 0 && $fed >= $::env(SPARE_LEAF_SHARE)} {
+        set source [lindex [dict get $leaf_feeds $feed] end]
+    } else {
+        set source $feed
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${group}_clock]
     $buffer setLocation $sink_x $sink_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm CLK] getNet]
+    [$buffer findITerm A] connect $source
     set net [odb::dbNet_create $block ${group}_clk]
+    dict lappend leaf_feeds $feed $net
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach flop $flops {

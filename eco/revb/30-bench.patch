@@ -11,7 +11,7 @@
  
    logic        clk = 1'b0;
    logic        rst_n = 1'b0;
-@@ -1528,6 +1532,357 @@
+@@ -1528,6 +1532,360 @@
      check_status(32'h0, '1, "after the short bursts");
    endtask
  
@@ -257,12 +257,15 @@
 +    reg_write32(REG_CODE_ADDR, 300);
 +    for (int k = 0; k < 4; k++)
 +      reg_write32(REG_CODE_DATA, words[k + 4] ^ 32'h0f0f_0001);
++    // scan_mode moves a nanosecond after the falling edge, where the checks sample scan_out
 +    @(negedge clk);
++    #1;
 +    scan_mode = 1'b1;
 +    reg_write32(REG_CODE_ADDR, 300);
 +    for (int k = 0; k < 4; k++)
 +      reg_write32(REG_CODE_DATA, ~words[k + 4]);
 +    @(negedge clk);
++    #1;
 +    scan_mode = 1'b0;
 +    reg_write32(REG_CODE_ADDR, 300);
 +    for (int k = 0; k < 4; k++)
@@ -369,7 +372,7 @@
    bit   run_done = 1'b0;
    event run_start;
    event run_end;
-@@ -1552,7 +1907,8 @@
+@@ -1552,7 +1910,8 @@
      -> run_start;
      if (test_name != "workload" && test_name != "registers" && test_name != "reset_core" &&
          test_name != "reset_port" && test_name != "rearm" && test_name != "overrun" &&
@@ -379,7 +382,7 @@
        fail({"unknown test ", test_name});
        run_done = 1'b1;
      end
-@@ -1633,6 +1989,24 @@
+@@ -1633,6 +1992,24 @@
        run_done = 1'b1;
        -> run_end;
      end
