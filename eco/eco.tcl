@@ -8,6 +8,30 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 
+# Antenna diodes that abut a tie cell, against the tie cell's padding (flow/padding.tcl), stay free
+# in every round. The closed layout of the five-lane block left one, and check_placement stopped
+# the ECO on it.
+set padding_breakers {}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        lappend ties [$inst getBBox]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach tie $ties {
+        if {[$tie yMin] == [$box yMin] && [$box xMin] < [$tie xMax] + $site_width && [$box xMax] > [$tie xMin] - $site_width} {
+            dict set padding_breakers [$inst getName] 1
+        }
+    }
+}
+utl::info ECO 24 "[dict size $padding_breakers] antenna diodes abut a tie cell and stay free"
+
 # both modes, behind the built tree
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
@@ -116,7 +140,8 @@ proc reroute_changes {state round} {
     set changed [changed_since $state]
     set locked {}
     foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]] &&
+            ![dict exists $::padding_breakers [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
