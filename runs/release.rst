@@ -1,4 +1,14 @@
 ===========
+Release 1.4
+===========
+
+Release 1.4 puts spare cells into both products and makes revision B on each product's late-kit database by a metal-only ECO (runs/spares.rst, runs/revb.rst).
+Its layouts are run s9 for the five-lane block and s8 for the derivative, judged by the sign-off runs listed in the README.
+
+Not yet run: ``make signoff`` from a clean checkout of the release commit and the six ``signoff run ... --release`` runs, one at a time.
+The five-lane block's closed layout stands open in signoff/pending with one electrical miss, so its base level cannot pass a release run yet.
+
+===========
 Release 1.3
 ===========
 
@@ -98,6 +108,126 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 06e7a16 (whose files equal the release commit's but for the README) with an empty ``HOME`` passed all ten steps in 5 minutes 52 seconds, with nothing else running.
 
+
+Results of release 1.3
+======================
+
+.. list-table:: Targets and measured results of releases 1.2 and 1.3, as the README of release 1.3 gave them
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 10
+
+   * - Target
+     - Required
+     - 1.2 closure
+     - 1.2 ECO
+     - 1.3 ``bodensee_acq4`` closure
+     - 1.3 ``bodensee_acq4`` ECO
+     - Run
+   * - Core clock at ss_100C_1v60
+     - 11.111 ns from release 1.2 (12.5 ns before), setup slack >= 0, and 0.6 ns at closure
+     - +0.985 ns func, +1.991 ns shift
+     - +0.617 ns func, +1.777 ns shift
+     - +0.773 ns func, +0.934 ns shift
+     - +0.684 ns func, +0.705 ns shift
+     - sign-off ``b4``, ``c1``
+   * - Hold at ss and ff, both modes
+     - slack >= 0 with 50 ps uncertainty
+     - +0.080 ns at ff, +0.454 ns at ss
+     - +0.072 ns at ff, +0.438 ns at ss
+     - +0.094 ns at ff, +0.462 ns at ss
+     - +0.105 ns at ff, +0.494 ns at ss
+     - sign-off ``b4``, ``c1``
+   * - Setup uncertainty, OCV
+     - 375 ps, 5% (10% on the SRAMs)
+     - the same SDC
+     - the same SDC
+     - the same SDC
+     - the same SDC
+     - sign-off ``b4``, ``c1``
+   * - Sample, handoff and register port budgets
+     - 5.6 ns, 8.1 ns, 20 ns in func (45% and 65% in shift)
+     - slack check passes
+     - slack check passes
+     - slack check passes
+     - slack check passes
+     - sign-off ``b4``, ``c1``
+   * - Sweep time
+     - 22,000 x 4 / LANES: 17,600 cycles at 5 lanes, 22,000 at 4
+     - 17,019 cycles, 189 us at 90 MHz
+     - the same RTL
+     - 19,626 cycles, 218 us at 90 MHz
+     - the same RTL
+     - bench ``test=workload``
+   * - Handoff after the last detector read
+     - at most 9 cycles
+     - 8 cycles, RTL and routed netlist
+     - 8 cycles, ECO netlist
+     - 8 cycles, RTL and routed netlist
+     - 8 cycles, ECO netlist
+     - ``make latency-check``, ``make checks-eco``
+   * - Starting utilization
+     - 46%
+     - 45.78% in the outline of 1.0
+     - floorplan kept
+     - 45.97% in its own outline
+     - floorplan kept
+     - ``make utilization-check``
+   * - Outline
+     - about 1.4:1, wider than tall; die at most 4,710,000 um2 (5 lanes), 4,200,000 um2 (4 lanes)
+     - unchanged from 1.0
+     - unchanged (frozen check)
+     - 2,410.86 x 1,729.92 um, 4,170,595 um2, core 1.40:1
+     - unchanged (frozen check)
+     - flow run sign-off goals
+   * - Placed cells
+     - about 39,000 (the requirements' estimate for four lanes); about 30,000 planned at 4 lanes
+     - 34,721
+     - 34,723
+     - 28,655
+     - 28,655
+     - flow runs ``b4``, ``c1``
+   * - Static IR drop per rail, 5 mW per SRAM
+     - at most 3%
+     - 0.27% (4.79 mV), 105.6 mW (estimates)
+     - 0.27% (4.93 mV), 108.8 mW (estimates)
+     - 0.26% (4.60 mV), 92.2 mW (estimates)
+     - 0.26% (4.68 mV), 95.0 mW (estimates)
+     - sign-off ``b4``, ``c1``
+   * - Signals on met1 to met4, met5 power only
+     - no signal above met4
+     - routing check passes
+     - routing check passes
+     - routing check passes
+     - routing check passes
+     - sign-off ``b4``, ``c1``
+   * - DRC, LVS and antennas
+     - clean
+     - DRC deck 0, LVS clean, no antenna violation, router 0
+     - the same
+     - DRC deck 0, LVS clean, no antenna violation, router 0
+     - the same
+     - sign-off ``b4``, ``c1``
+   * - Coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100% lines, 99.78% branches; 26 of 30 and 18 of 20 mutants
+     - the same RTL
+     - 100% lines, 99.78% branches; 26 of 30 and 18 of 20 mutants
+     - the same RTL
+     - sign-off ``b4``, ``c1``
+   * - Late kit ECO
+     - no banned cell, every target at the new RC, at most 10% of instances changed
+     - 3,337 banned cells left for the ECO
+     - 0 banned, 9.62% changed (3,340 resized, 2 added), 2,409 moved
+     - 2,745 banned cells left for the ECO
+     - 0 banned, 9.58% changed (2,745 resized), 1,967 moved
+     - sign-off ``b4 eco``, ``c1 eco``
+   * - Power in the sustained workload at tt, 5 mW assumed per macro
+     - at most 110 mW (5 lanes, from release 1.1) and 100 mW (4 lanes), in the workload at 90 MHz
+     - 105.6 mW
+     - 108.8 mW
+     - 92.2 mW
+     - 95.0 mW
+     - sign-off ``b4``, ``c1``
 
 ===========
 Release 1.2

@@ -2,72 +2,94 @@ name,figure,value
 bodensee_acq-base,bench_cycles,216959
 bodensee_acq-base,bench_lanes,5
 bodensee_acq-base,bench_sweep_cycles,17019
-bodensee_acq-base,cell_area_um2,338243
+bodensee_acq-base,cell_area_um2,346096
 bodensee_acq-base,core_area_um2,4.61006e+06
 bodensee_acq-base,die_area_um2,4.70251e+06
 bodensee_acq-base,excepted_endpoints,1940
 bodensee_acq-base,exceptions,10
-bodensee_acq-base,hold_slack_ns,0.080296
+bodensee_acq-base,hold_slack_ns,0.103956
 bodensee_acq-base,max_delays_ns,11.111
 bodensee_acq-base,period_ns,11.111
-bodensee_acq-base,power_mw,105.621
-bodensee_acq-base,setup_slack_ns,0.985072
+bodensee_acq-base,power_mw,106.897
+bodensee_acq-base,setup_slack_ns,0.857151
 bodensee_acq-base,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-base,synth_cells,27803
-bodensee_acq-base,timed_endpoints,23642
-bodensee_acq-base,wire_length_um,2.36319e+06
+bodensee_acq-base,timed_endpoints,23742
+bodensee_acq-base,wire_length_um,2.37933e+06
 bodensee_acq-eco,bench_cycles,216959
 bodensee_acq-eco,bench_lanes,5
 bodensee_acq-eco,bench_sweep_cycles,17019
-bodensee_acq-eco,cell_area_um2,356924
-bodensee_acq-eco,changed_cells_pct,9.62474
+bodensee_acq-eco,cell_area_um2,364780
+bodensee_acq-eco,changed_cells_pct,9.35959
 bodensee_acq-eco,core_area_um2,4.61006e+06
 bodensee_acq-eco,die_area_um2,4.70251e+06
 bodensee_acq-eco,excepted_endpoints,1940
 bodensee_acq-eco,exceptions,10
-bodensee_acq-eco,hold_slack_ns,0.072076
+bodensee_acq-eco,hold_slack_ns,0.107304
 bodensee_acq-eco,max_delays_ns,11.111
-bodensee_acq-eco,moved_cells,2409
+bodensee_acq-eco,moved_cells,2423
 bodensee_acq-eco,period_ns,11.111
-bodensee_acq-eco,power_mw,108.836
-bodensee_acq-eco,setup_slack_ns,0.617376
+bodensee_acq-eco,power_mw,110.149
+bodensee_acq-eco,setup_slack_ns,0.581218
 bodensee_acq-eco,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-eco,synth_cells,27803
-bodensee_acq-eco,timed_endpoints,23642
-bodensee_acq-eco,wire_length_um,2.37599e+06
+bodensee_acq-eco,timed_endpoints,23742
+bodensee_acq-eco,wire_length_um,2.39197e+06
 bodensee_acq4-base,bench_cycles,248244
 bodensee_acq4-base,bench_lanes,4
 bodensee_acq4-base,bench_sweep_cycles,19626
-bodensee_acq4-base,cell_area_um2,288071
+bodensee_acq4-base,cell_area_um2,294614
 bodensee_acq4-base,core_area_um2,4.08356e+06
 bodensee_acq4-base,die_area_um2,4.17059e+06
-bodensee_acq4-base,excepted_endpoints,1796
+bodensee_acq4-base,excepted_endpoints,1808
 bodensee_acq4-base,exceptions,10
-bodensee_acq4-base,hold_slack_ns,0.094223
+bodensee_acq4-base,hold_slack_ns,0.002246
 bodensee_acq4-base,max_delays_ns,11.111
 bodensee_acq4-base,period_ns,11.111
-bodensee_acq4-base,power_mw,92.161
-bodensee_acq4-base,setup_slack_ns,0.773053
+bodensee_acq4-base,power_mw,92.8125
+bodensee_acq4-base,setup_slack_ns,0.884059
 bodensee_acq4-base,sweep_cycles_at_4_lanes,19626
 bodensee_acq4-base,synth_cells,23389
-bodensee_acq4-base,timed_endpoints,21111
-bodensee_acq4-base,wire_length_um,1.9824e+06
+bodensee_acq4-base,timed_endpoints,21205
+bodensee_acq4-base,wire_length_um,1.99553e+06
 bodensee_acq4-eco,bench_cycles,248244
 bodensee_acq4-eco,bench_lanes,4
 bodensee_acq4-eco,bench_sweep_cycles,19626
-bodensee_acq4-eco,cell_area_um2,303462
-bodensee_acq4-eco,changed_cells_pct,9.57948
+bodensee_acq4-eco,cell_area_um2,310014
+bodensee_acq4-eco,changed_cells_pct,9.35436
 bodensee_acq4-eco,core_area_um2,4.08356e+06
 bodensee_acq4-eco,die_area_um2,4.17059e+06
-bodensee_acq4-eco,excepted_endpoints,1796
+bodensee_acq4-eco,excepted_endpoints,1808
 bodensee_acq4-eco,exceptions,10
-bodensee_acq4-eco,hold_slack_ns,0.104835
+bodensee_acq4-eco,hold_slack_ns,0.097087
 bodensee_acq4-eco,max_delays_ns,11.111
-bodensee_acq4-eco,moved_cells,1967
+bodensee_acq4-eco,moved_cells,1960
 bodensee_acq4-eco,period_ns,11.111
-bodensee_acq4-eco,power_mw,94.9584
-bodensee_acq4-eco,setup_slack_ns,0.641122
+bodensee_acq4-eco,power_mw,95.6355
+bodensee_acq4-eco,setup_slack_ns,0.666511
 bodensee_acq4-eco,sweep_cycles_at_4_lanes,19626
 bodensee_acq4-eco,synth_cells,23389
-bodensee_acq4-eco,timed_endpoints,21111
-bodensee_acq4-eco,wire_length_um,1.99279e+06
+bodensee_acq4-eco,timed_endpoints,21205
+bodensee_acq4-eco,wire_length_um,2.0058e+06
+bodensee_acq4-revb,bench_cycles,248244
+bodensee_acq4-revb,bench_lanes,4
+bodensee_acq4-revb,bench_sweep_cycles,19626
+bodensee_acq4-revb,cell_area_um2,310014
+bodensee_acq4-revb,core_area_um2,4.08356e+06
+bodensee_acq4-revb,die_area_um2,4.17059e+06
+bodensee_acq4-revb,excepted_endpoints,1820
+bodensee_acq4-revb,exceptions,10
+bodensee_acq4-revb,hold_slack_ns,0.096607
+bodensee_acq4-revb,max_delays_ns,11.111
+bodensee_acq4-revb,period_ns,11.111
+bodensee_acq4-revb,power_mw,95.6377
+bodensee_acq4-revb,revb_cells_added,0
+bodensee_acq4-revb,revb_cells_moved,0
+bodensee_acq4-revb,revb_cells_removed,0
+bodensee_acq4-revb,revb_cells_resized,0
+bodensee_acq4-revb,revb_nets_rerouted,61
+bodensee_acq4-revb,setup_slack_ns,0.666511
+bodensee_acq4-revb,sweep_cycles_at_4_lanes,19626
+bodensee_acq4-revb,synth_cells,23438
+bodensee_acq4-revb,timed_endpoints,21213
+bodensee_acq4-revb,wire_length_um,2.01043e+06
