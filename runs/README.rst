@@ -360,3 +360,113 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 
      - 303,460
      - eco.rst (94.96 mW, 9.58% changed)
+   * - s1 (4 lanes, spares)
+     - d5ee2b2
+     - GDS
+     - +0.69
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 328,400
+     - spares.rst: spare flip-flops in the tree, 637 buffers, 0.384 ns skew at the tree stage
+   * - sign-off s5 acq4 base
+     - 295683b
+     - sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - spares.rst: clock check failed at four spare flip-flops, 225 ps at tt
+   * - s8 (5 lanes)
+     - b006aff
+     - GDS
+     - +0.78
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 384,670
+     - spares.rst: routed skew 0.333 ns; its ECO failed the clock check at late RC
+   * - s8 (4 lanes)
+     - b006aff
+     - GDS
+     - +0.63
+     - 0
+     - +0.00
+     - 0
+     - 0
+     - 330,891
+     - spares.rst: routed skew 0.307 ns, insertion 3.781 ns
+   * - sign-off acq4 s8 base
+     - b006aff
+     - sign-off (record)
+     - +0.884
+     - 0
+     - +0.002
+     - 0
+     - 
+     - 294,614
+     - spares.rst: PASS, 92.81 mW
+   * - sign-off acq4 s8 eco
+     - b006aff
+     - sign-off (record)
+     - +0.667
+     - 0
+     - +0.097
+     - 0
+     - 
+     - 310,014
+     - spares.rst: PASS, 95.64 mW, 9.35% changed
+   * - sign-off acq4 s8 revb
+     - d6944b2
+     - sign-off (record)
+     - +0.667
+     - 0
+     - +0.097
+     - 0
+     - 
+     - 
+     - revb.rst: PASS, 0 cells changed, 61 nets rerouted
+   * - s9 (5 lanes)
+     - d6944b2
+     - GDS
+     - +0.90
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 387,577
+     - spares.rst: routed skew 0.309 ns, insertion 4.182 ns
+   * - sign-off s9 base
+     - d6944b2
+     - sign-off (record)
+     - +0.857
+     - 0
+     - +0.104
+     - 0
+     - 
+     - 346,096
+     - spares.rst: FAIL, electrical on one port net
+   * - sign-off s9 eco
+     - d6944b2
+     - sign-off (record)
+     - +0.581
+     - 0
+     - +0.107
+     - 0
+     - 
+     - 364,780
+     - spares.rst: FAIL, 110.15 mW against 110
+   * - sign-off s9 revb
+     - d6944b2
+     - sign-off (record)
+     - +0.581
+     - 0
+     - +0.107
+     - 0
+     - 
+     - 
+     - revb.rst: FAIL, power goal as eco; 0 cells changed, 63 nets rerouted

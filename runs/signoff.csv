@@ -35,6 +35,28 @@ bodensee_acq-eco,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-eco,synth_cells,27803
 bodensee_acq-eco,timed_endpoints,23742
 bodensee_acq-eco,wire_length_um,2.39197e+06
+bodensee_acq-revb,bench_cycles,216959
+bodensee_acq-revb,bench_lanes,5
+bodensee_acq-revb,bench_sweep_cycles,17019
+bodensee_acq-revb,cell_area_um2,364780
+bodensee_acq-revb,core_area_um2,4.61006e+06
+bodensee_acq-revb,die_area_um2,4.70251e+06
+bodensee_acq-revb,excepted_endpoints,1952
+bodensee_acq-revb,exceptions,10
+bodensee_acq-revb,hold_slack_ns,0.107161
+bodensee_acq-revb,max_delays_ns,11.111
+bodensee_acq-revb,period_ns,11.111
+bodensee_acq-revb,power_mw,110.151
+bodensee_acq-revb,revb_cells_added,0
+bodensee_acq-revb,revb_cells_moved,0
+bodensee_acq-revb,revb_cells_removed,0
+bodensee_acq-revb,revb_cells_resized,0
+bodensee_acq-revb,revb_nets_rerouted,63
+bodensee_acq-revb,setup_slack_ns,0.581218
+bodensee_acq-revb,sweep_cycles_at_4_lanes,21273.8
+bodensee_acq-revb,synth_cells,27900
+bodensee_acq-revb,timed_endpoints,23750
+bodensee_acq-revb,wire_length_um,2.39473e+06
 bodensee_acq4-base,bench_cycles,248244
 bodensee_acq4-base,bench_lanes,4
 bodensee_acq4-base,bench_sweep_cycles,19626

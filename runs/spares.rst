@@ -19,7 +19,8 @@ Flow figures are the flow's own timing with extracted wires, endpoint figures co
    s6    far groups behind a clock buffer of their own, fed from the leaf's input net, both products
    s7    the group buffer a ``clkbuf_4`` beside the nearest sink, fed from its leaf, both products
    s8    the group buffer a ``clkbuf_8`` (commit b006aff), both products, ECO, revision B, sign-off
-   s9    five lanes: every spare behind its group's buffer, one buffer at most on a leaf (commit d6944b2)
+   s9    five lanes: every spare behind its group's buffer, one buffer at most on a leaf (commit d6944b2),
+         ECO and revision B at commit 2cfd0f6
    ====  =====================================================================================================
 
 The derivative's layout of run s8 was built again at commits 908a371 (the spares' supply pins connected as they go in) and d6944b2, and its final and ECO DEFs came out byte-identical; the GDS files differ in their date fields only.
