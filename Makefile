@@ -155,7 +155,8 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	$(call stage_def,2_floorplan,floorplan)
 
-PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) flow/pins.tcl flow/port_region.tcl flow/scan_stitch.tcl flow/spares.tcl
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(STAGE_INPUTS) flow/pins.tcl flow/port_region.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	flow/spares_lift.tcl flow/spares_drop.tcl
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.def FORCE
 	$(call content_stamp,$(PLACE_INPUTS))

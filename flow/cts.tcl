@@ -8,6 +8,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 # clock wires on the layers they route on
 set_wire_rc -clock -layers "$::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
 
+# spare cells lifted
+# With SPARE_TREE_LIFT = 1 the spare cells leave the rows while the clock gates are placed and the
+# tree is built, and go back to their places afterwards. Left in, they stood where the legalizer put
+# the clock gates at the centres of their branches: on the five-lane placement of run s9 the tree of
+# clk grew from 529 buffers without spares to 612, two levels deeper and 0.5 ns later, and with the
+# spares lifted it had 537.
+set lifted {}
+if {[info exists ::env(SPARE_TREE_LIFT)] && $::env(SPARE_TREE_LIFT)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend lifted [list $inst {*}[$inst getLocation] [$inst getOrient]]
+            $inst setPlacementStatus NONE
+        }
+    }
+    utl::info FLW 975 "[llength $lifted] spare cells lifted out of the rows for the clock gates and the tree"
+}
+
 # sram port gates
 # A gate whose GCLK drives only a macro clock pin is placed beside that pin, just outside the macro
 # face that carries it, and kept out of the centring below. Centred, it lands on the far face.
@@ -84,6 +101,22 @@ clock_tree_synthesis \
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 set_dont_use $clock_buffers
 
+# The lifted spares go back to their places, and the legalizer moves the tree's buffers and gates off
+# them; the spares themselves are held there while it does.
+if {[llength $lifted]} {
+    foreach entry $lifted {
+        lassign $entry inst x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach entry $lifted {
+        [lindex $entry 0] setPlacementStatus PLACED
+    }
+    utl::info FLW 976 "[llength $lifted] spare cells back in their places"
+}
+
 proc ungated_clk_leaf {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -116,6 +149,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A spare takes the leaf of an ungated register within SPARE_LEAF_REACH, so that a spare that a patch
 # uses is clocked as the registers around it. A clock gate's net, which may stand high in the tree,
 # feeds only the buffer of a group that has no such register near.
+# With SPARE_LEAF_SLEW set (ns), a leaf takes a spare only while the worst slew at its sinks at the
+# slow corner, by the placement estimate, stays at or under that value with the spare on it, and with
+# SPARE_LEAF_SPARES above 0 it takes at most that many spares; the spare then tries the next register
+# leaf within reach. On the five-lane tree of run s9 a leaf at 0.218 ns by this estimate read 147 ps at
+# tt with the late kit's RC by sign-off, whose limit is 150 ps.
 proc nearest_sink {x y registers_only} {
     set best ""
     set best_distance 1e18
@@ -132,19 +170,88 @@ proc nearest_sink {x y registers_only} {
     }
     list $best $best_distance
 }
+
+# leaf nets of ungated registers within reach of a point, nearest first (lsort keeps the order of
+# equals)
+proc register_leaves {x y reach} {
+    set found {}
+    foreach entry $::leaf_sinks {
+        lassign $entry inst register sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$register && $distance <= $reach} {
+            lappend found [list [[$inst findITerm CLK] getNet] $distance]
+        }
+    }
+    set leaves {}
+    set seen {}
+    foreach entry [lsort -integer -index 1 $found] {
+        set net [lindex $entry 0]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        lappend leaves $entry
+    }
+    return $leaves
+}
+
+# worst slew at the sinks of a net at the slow corner, by the placement estimate
+proc leaf_slew {net} {
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 set ::leaf_sinks $leaf_sinks
+set slew_bound [expr {[info exists ::env(SPARE_LEAF_SLEW)] ? $::env(SPARE_LEAF_SLEW) : ""}]
+set spares_bound [expr {[info exists ::env(SPARE_LEAF_SPARES)] ? $::env(SPARE_LEAF_SPARES) : 0}]
+if {$slew_bound ne ""} {
+    set_propagated_clock [all_clocks]
+}
+set leaf_spares {}
+set refused 0
 set farthest 0
 set far_groups {}
 foreach spare $spare_flops {
     lassign [centre $spare] x y
-    lassign [nearest_sink $x $y 1] best best_distance
-    if {$best ne "" && $best_distance <= [dbu $::env(SPARE_LEAF_REACH)]} {
-        [$spare findITerm CLK] connect [[$best findITerm CLK] getNet]
-        set farthest [expr {max($farthest, $best_distance)}]
+    set taken 0
+    foreach entry [register_leaves $x $y [dbu $::env(SPARE_LEAF_REACH)]] {
+        lassign $entry net distance
+        set count [expr {[dict exists $leaf_spares $net] ? [dict get $leaf_spares $net] : 0}]
+        if {$spares_bound > 0 && $count >= $spares_bound} {
+            continue
+        }
+        set clock [$spare findITerm CLK]
+        $clock connect $net
+        if {$slew_bound ne "" && [leaf_slew $net] > $slew_bound} {
+            $clock disconnect
+            incr refused
+            continue
+        }
+        dict set leaf_spares $net [expr {$count + 1}]
+        set farthest [expr {max($farthest, $distance)}]
+        set taken 1
+        break
+    }
+    if {$taken} {
         continue
     }
     regexp {^(spare_[a-z]\d+)_} [$spare getName] -> group
     dict lappend far_groups $group $spare
+}
+if {$slew_bound ne ""} {
+    utl::info FLW 977 [format "%d spare flip-flops on %d register leaves, at most %s a leaf and %.3f ns of slew; %d leaves refused for slew" \
+        [expr {[llength $spare_flops] - [llength [concat {*}[dict values $far_groups]]]}] [dict size $leaf_spares] \
+        $spares_bound $slew_bound $refused]
 }
 
 # A group with no register leaf within reach gets a clock buffer of its own, placed beside the
