@@ -455,7 +455,8 @@ Spare cells
 ===========
 
 From release 1.4 both products carry spare cell groups in their base layers for later metal-only changes: 29 groups on the five-lane block and 25 on the derivative, with 50 and 44 spare flip-flops (the specification, Spare cells).
-The spares draw no switching power but at the spare flip-flops' clock pins (about 0.35 mW at 90 MHz by the plan's estimate), and add 4,667 um2 and 4,048 um2 of cells inside the same outline.
+The spares draw no switching power but at the spare flip-flops' clock pins (about 0.35 mW at 90 MHz by the plan's estimate) and at the clock buffers of the groups that found no register leaf near, and add 4,667 um2 and 4,048 um2 of cells inside the same outline.
+By the sign-off power check of the closed layouts (runs s11 and s8 in runs/spares.rst) the spare flip-flops draw 0.21 and 0.19 mW and the group clock buffers (22 and 11) 0.32 and 0.17 mW, five lanes and four.
 The spare flip-flops are links of the ``clk`` scan chains, so chains 0 to 6 are longer by their count (727 to 740 flip-flops on the five-lane block, 647 to 661 on the derivative), and the test program's chain lengths come from the netlist views.
 A change that uses spares keeps the chains: a used flip-flop stays in its place in the chain.
 

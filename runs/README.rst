@@ -470,3 +470,63 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 
      - 
      - revb.rst: FAIL, power goal as eco; 0 cells changed, 63 nets rerouted
+   * - s10 (5 lanes)
+     - working copy
+     - sign-off power check
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - spares.rst: spares out of the rows for the tree; 106.51 mW at closure
+   * - s11 (5 lanes)
+     - 6b2a2ce
+     - GDS
+     - +0.61
+     - 0
+     - +0.10
+     - 0
+     - 0
+     -
+     - spares.rst: spares also out of the rows for legalization; 537 tree buffers, routed skew 0.340 ns, insertion 3.952 ns
+   * - sign-off s11 base
+     - 6b2a2ce
+     - sign-off (record)
+     - +0.790
+     - 0
+     - +0.105
+     - 0
+     -
+     - 344,754
+     - spares.rst: PASS, 106.36 mW
+   * - sign-off s11 eco
+     - 6b2a2ce
+     - sign-off (record)
+     - +0.615
+     - 0
+     - +0.095
+     - 0
+     -
+     - 363,424
+     - spares.rst: PASS, 109.59 mW, 9.48% changed
+   * - sign-off s11 revb
+     - 6b2a2ce
+     - sign-off (record)
+     - +0.615
+     - 0
+     - +0.094
+     - 0
+     -
+     -
+     - revb.rst: PASS, 0 cells changed, 62 nets rerouted
+   * - release runs 1.4
+     - 6b2a2ce
+     - sign-off (release)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst: derivative's three levels and the five-lane base PASS

@@ -3,10 +3,59 @@ Release 1.4
 ===========
 
 Release 1.4 puts spare cells into both products and makes revision B on each product's late-kit database by a metal-only ECO (runs/spares.rst, runs/revb.rst).
-Its layouts are run s9 for the five-lane block and s8 for the derivative, judged by the sign-off runs listed in the README.
+Its layouts are run s11 for the five-lane block (commit 6b2a2ce) and run s8 for the derivative (commit b006aff, rebuilt byte for byte at every later commit up to 6b2a2ce), judged by the sign-off runs with ``--record`` listed in the README; signoff/pending is empty.
 
-Not yet run: ``make signoff`` from a clean checkout of the release commit and the six ``signoff run ... --release`` runs, one at a time.
-The five-lane block's closed layout stands open in signoff/pending with one electrical miss, so its base level cannot pass a release run yet.
+Clean build
+===========
+
+A fresh clone of commit 6b2a2ce, whose files equal the release commit's but for the records and the README, with ``build`` linked to an empty folder, ran ``make layouts`` (both products' synthesis, layout to GDS, late-kit ECO, revision B and hand-off views, side by side at eight threads) in 14 minutes 7 seconds, beside three sign-off runs.
+The synthesized netlists of revision A and revision B of both products, the final, ECO and revision B DEFs of both products are byte-identical to those of the working checkout that the sign-off and release runs judged; the GDS files differ in their date records only (compared record by record with the dates left out).
+
+``make signoff`` in that clone (the six sign-off runs two at a time beside the own checks of both products) was started at 16:54 and had not ended when this record was written.
+
+Release runs
+============
+
+``signoff run --release`` was run for each level of each product in the working checkout at commit 6b2a2ce, where the locked limits lie beside it, on the layouts above, one at a time for each product with the other product's run and other work beside it.
+
+::
+
+    signoff run signoff/bodensee_acq4.toml --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq4-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/bodensee_acq4.toml -D variant=eco --release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 476 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq4-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff run signoff/bodensee_acq4.toml -D variant=revb -D design=build/bodensee_acq4/revb/design.json --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 465 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS bodensee_acq4-revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The derivative's runs took 40, 43 and 39 minutes; the base run started at commit 0e5163f, whose derivative files equal 6b2a2ce's in effect (the derivative's tree stage writes the same database, checked on its placement).
+
+::
+
+    signoff run signoff/bodensee_acq.toml --release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The five-lane base run took 48 minutes. The five-lane ``eco`` and ``revb`` release runs had not ended when this record was written.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit 6b2a2ce with an empty ``HOME`` passed all 16 steps in 11 minutes 19 seconds, with three sign-off runs beside it on the same machine.
 
 ===========
 Release 1.3

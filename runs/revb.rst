@@ -2,7 +2,8 @@
 Revision B by a metal-only ECO, release 1.4
 =========================================================
 
-Revision B (``CAND_STATUS`` and ``REVISION``, the specification's Revision B) is made on each product's late-kit database, the ``eco`` variant of run s5 in runs/spares.rst, by ``make revb`` and ``make acq4-revb``.
+Revision B (``CAND_STATUS`` and ``REVISION``, the specification's Revision B) is made on each product's late-kit database, the ``eco`` variant of run s11 (five lanes) and run s8 (four lanes) in runs/spares.rst, by ``make revb`` and ``make acq4-revb``.
+The five-lane figures below are run s11's; its earlier revision B on run s9, which passed all but the power goal of its ``eco`` level, is summed up under Sign-off.
 No cell is added, removed, resized or moved: the patch rewires spare cells of the cluster and routes the nets whose pins changed.
 
 The patch
@@ -60,45 +61,45 @@ The derivative takes them at the register port, where its decode groups stand.
    spare_c3_flop_reset  sdfrtp_1  1533.0, 567.1  531         14            D=missed_next RESET_B=core_reset Q=missed
    ===================  ========  =============  ==========  ============  ===========================================================
 
-.. table:: Spares used on the five-lane block
+.. table:: Spares used on the five-lane block (run s11)
 
    ===================  ========  =============  ==========  ============  ===========================================================
    Spare                Cell      x, y um        To address  To read data  Pins
    ===================  ========  =============  ==========  ============  ===========================================================
-   spare_c4_o21ai_0     o21ai_2   1450.2, 520.9  10          55            A1=address_7 A2=address_6 B1=high Y=upper_zero_a
-   spare_c2_o21ai_0     o21ai_2   1432.7, 515.4  5           43            A1=address_5 A2=address_4 B1=high Y=upper_zero_b
-   spare_c4_nand2_1     nand2_2   1438.7, 520.9  3           45            A=upper_zero_a B=upper_zero_b Y=upper_nonzero
-   spare_c4_nor2_1      nor2_2    1447.4, 520.9  11          53            A=address_2 B=upper_nonzero Y=base_a
-   spare_c4_nand2_0     nand2_2   1438.7, 515.4  3           49            A=base_a B=address_3 Y=base_n
-   spare_c4_nor2_0      nor2_2    1444.2, 520.9  8           50            A=base_n B=write Y=read_base
-   spare_c2_nand2_0     nand2_2   1412.4, 518.2  11          25            A=read_base B=address_0 Y=read_status_n
-   spare_c2_nor2_0      nor2_2    1414.3, 515.4  9           28            A=read_status_n B=address_1 Y=read_status
-   spare_c2_nand2_1     nand2_2   1412.0, 515.4  11          26            A=read_base B=address_1 Y=read_revision_n
-   spare_c2_nor2_1      nor2_2    1412.0, 512.7  11          28            A=read_revision_n B=address_0 Y=read_revision
-   spare_c4_inv_1       inv_2     1445.5, 518.2  9           53            A=write Y=write_n
-   spare_c1_nor2_1      nor2_2    1389.0, 518.2  34          9             A=base_n B=write_n Y=write_base
-   spare_c1_nand2_1     nand2_2   1378.8, 515.4  44          9             A=write_base B=address_0 Y=write_status_n
-   spare_c1_nor2_0      nor2_2    1389.0, 515.4  34          11            A=write_status_n B=address_1 Y=write_status
-   spare_c4_mux2_0      mux2_2    1447.8, 515.4  9           56            S=write_status A1=wdata_0 X=write_clear_0
-   spare_c2_mux2_0      mux2_2    1414.7, 523.6  12          23            S=write_status A1=wdata_1 X=write_clear_1
-   spare_c4_buf4_0      buf_4     1436.1, 520.9  3           43            A=read_status X=read_status_far
-   spare_c2_buf4_0      buf_4     1411.3, 523.6  14          20            A=read_revision X=read_revision_far
-   spare_c1_buf4_0      buf_4     1388.3, 526.3  36          7             A=write_clear_0 X=write_clear_0_far
-   spare_c4_buf_0       buf_2     1458.7, 520.9  5           63            A=write_clear_1 X=write_clear_1_far
-   spare_c5_a21oi_0     a21oi_2   1346.7, 539.9  80          14            A1=read_status_far A2=new B1=read_revision_far Y=status_0_n
-   spare_c5_inv_1       inv_2     1345.3, 545.4  83          9             A=rdata_0 Y=rdata_0_n
-   spare_c5_nand2_0     nand2_2   1331.5, 548.1  97          3             A=rdata_0_n B=status_0_n Y=rdata_0_patched
-   spare_c3_a21oi_0     a21oi_2   1346.2, 515.4  77          6             A1=read_status_far A2=missed B1=rdata_1 Y=rdata_1_patched_n
-   spare_c5_inv_0       inv_2     1347.1, 545.4  82          10            A=rdata_1_patched_n Y=rdata_1_patched
-   spare_c5_nand2_1     nand2_2   1342.5, 545.4  86          7             A=write_clear_0_far B=rdata_load Y=keep_new
-   spare_c6_a21oi_0     a21oi_2   1374.7, 539.9  54          9             A1=new A2=keep_new B1=handoff_fire Y=new_next_n
-   spare_c3_inv_0       inv_2     1343.9, 518.2  79          10            A=new_next_n Y=new_next
-   spare_c5_flop_set    sdfstp_1  1355.4, 550.8  76          3             D=new_next SET_B=core_reset Q=new
-   spare_c3_nand2_1     nand2_2   1333.8, 520.9  89          9             A=write_clear_1_far B=rdata_load Y=keep_missed
-   spare_c3_nand2_0     nand2_2   1333.3, 518.2  90          7             A=handoff_fire B=new Y=copy_missed_n
-   spare_c6_nand2_0     nand2_2   1354.0, 539.9  73          9             A=missed B=keep_missed Y=missed_held_n
-   spare_c6_nand2_1     nand2_2   1361.4, 542.6  67          11            A=copy_missed_n B=missed_held_n Y=missed_next
-   spare_c5_flop_reset  sdfrtp_1  1344.3, 548.1  85          7             D=missed_next RESET_B=core_reset Q=missed
+   spare_c4_o21ai_0     o21ai_2   1454.8, 523.6  11          58            A1=address_7 A2=address_6 B1=high Y=upper_zero_a
+   spare_c2_o21ai_0     o21ai_2   1430.8, 515.4  6           42            A1=address_5 A2=address_4 B1=high Y=upper_zero_b
+   spare_c4_nand2_1     nand2_2   1440.5, 520.9  5           47            A=upper_zero_a B=upper_zero_b Y=upper_nonzero
+   spare_c4_nor2_1      nor2_2    1440.5, 523.6  7           45            A=address_2 B=upper_nonzero Y=base_a
+   spare_c4_nand2_0     nand2_2   1435.9, 520.9  3           43            A=base_a B=address_3 Y=base_n
+   spare_c4_nor2_0      nor2_2    1438.2, 520.9  3           45            A=base_n B=write Y=read_base
+   spare_c2_nand2_1     nand2_2   1416.6, 515.4  6           30            A=read_base B=address_0 Y=read_status_n
+   spare_c2_nor2_1      nor2_2    1417.0, 518.2  7           29            A=read_status_n B=address_1 Y=read_status
+   spare_c2_nand2_0     nand2_2   1414.3, 520.9  10          25            A=read_base B=address_1 Y=read_revision_n
+   spare_c2_nor2_0      nor2_2    1415.2, 512.7  8           31            A=read_revision_n B=address_0 Y=read_revision
+   spare_c4_inv_0       inv_2     1444.6, 520.9  8           50            A=write Y=write_n
+   spare_c1_nor2_1      nor2_2    1388.5, 518.2  35          14            A=base_n B=write_n Y=write_base
+   spare_c1_nand2_1     nand2_2   1389.0, 515.4  34          16            A=write_base B=address_0 Y=write_status_n
+   spare_c1_nor2_0      nor2_2    1386.2, 520.9  37          10            A=write_status_n B=address_1 Y=write_status
+   spare_c4_mux2_0      mux2_2    1449.2, 518.2  7           56            S=write_status A1=wdata_0 X=write_clear_0
+   spare_c2_mux2_0      mux2_2    1420.2, 520.9  6           30            S=write_status A1=wdata_1 X=write_clear_1
+   spare_c4_buf4_0      buf_4     1436.1, 523.6  5           42            A=read_status X=read_status_far
+   spare_c2_buf4_0      buf_4     1415.4, 523.6  11          24            A=read_revision X=read_revision_far
+   spare_c1_buf4_0      buf_4     1384.6, 529.0  41          8             A=write_clear_0 X=write_clear_0_far
+   spare_c4_buf_0       buf_2     1452.2, 518.2  6           58            A=write_clear_1 X=write_clear_1_far
+   spare_c5_a21oi_0     a21oi_2   1347.1, 539.9  80          10            A1=read_status_far A2=new B1=read_revision_far Y=status_0_n
+   spare_c5_inv_0       inv_2     1341.6, 542.6  86          8             A=rdata_0 Y=rdata_0_n
+   spare_c5_nand2_0     nand2_2   1333.8, 548.1  95          3             A=rdata_0_n B=status_0_n Y=rdata_0_patched
+   spare_c3_a21oi_0     a21oi_2   1346.2, 512.7  77          3             A1=read_status_far A2=missed B1=rdata_1 Y=rdata_1_patched_n
+   spare_c5_inv_1       inv_2     1342.5, 545.4  86          6             A=rdata_1_patched_n Y=rdata_1_patched
+   spare_c5_nand2_1     nand2_2   1340.7, 545.4  88          6             A=write_clear_0_far B=rdata_load Y=keep_new
+   spare_c6_a21oi_0     a21oi_2   1376.1, 542.6  54          6             A1=new A2=keep_new B1=handoff_fire Y=new_next_n
+   spare_c3_inv_1       inv_2     1340.7, 520.9  83          9             A=new_next_n Y=new_next
+   spare_c5_flop_set    sdfstp_1  1355.4, 545.4  74          5             D=new_next SET_B=core_reset Q=new
+   spare_c3_nand2_0     nand2_2   1331.0, 520.9  92          7             A=write_clear_1_far B=rdata_load Y=keep_missed
+   spare_c3_nand2_1     nand2_2   1333.8, 520.9  89          9             A=handoff_fire B=new Y=copy_missed_n
+   spare_c6_nand2_1     nand2_2   1356.8, 542.6  72          8             A=missed B=keep_missed Y=missed_held_n
+   spare_c6_nand2_0     nand2_2   1359.1, 542.6  69          9             A=copy_missed_n B=missed_held_n Y=missed_next
+   spare_c5_flop_reset  sdfrtp_1  1342.5, 548.1  87          3             D=missed_next RESET_B=core_reset Q=missed
    ===================  ========  =============  ==========  ============  ===========================================================
 
 Patch nets before routing
@@ -122,13 +123,13 @@ The first mappings failed this check, which stopped them before routing:
      - 50, 0
      - 50, 0
    * - nearest the capacitance limit
-     - ``_23490_`` (``rdata[1]``'s old D net, ``o21ai_0``), 82%, 1.219 ns
+     - ``_23490_`` (``rdata[1]``'s old D net, ``o21ai_0``), 82%, 1.221 ns
      - ``net3815``, ``handoff_fire`` (``buf_4``), 68%, 1.039 ns
    * - second
-     - ``net2473``, ``handoff_fire`` (``inv_6``), 65%, 0.994 ns
+     - ``net2473``, ``handoff_fire`` (``inv_6``), 65%, 0.997 ns
      - ``revb_write_clear_1_far`` (``buf_2``), 67%, 1.013 ns
    * - third
-     - ``address[0]`` (``sdfxtp_1``), 61%, 0.925 ns
+     - ``address[0]`` (``sdfxtp_1``), 59%, 0.888 ns
      - ``revb_read_status_far`` (``buf_4``), 41%, 0.630 ns
 
 The proof before routing
@@ -151,13 +152,13 @@ Filler cells and every other cell stay, and the grid's met5 and via4 are not tou
    Figure                           ``bodensee_acq``  ``bodensee_acq4``
    ===============================  ================  =================
    nets with changed pins           59                60
-   nets with changed wires          62                60
+   nets with changed wires          59                60
    router violations at the end     0                 0
    antenna violations               0                 0
    ===============================  ================  =================
 
-The router moved three neighbouring nets on the five-lane block besides the nets whose pins changed, and none on the derivative; their wires are rerouted, not their connections.
-An earlier route of the derivative's patch, on the same database before the final mapping, moved two.
+The router moved no neighbouring net on either product in the final routes; on run s9's five-lane database it had moved three, and an earlier route of the derivative's patch, on the same database before the final mapping, moved two.
+Their wires are rerouted, not their connections.
 
 Sign-off
 ========
@@ -165,27 +166,28 @@ Sign-off
 The ``revb`` level of each product is run with the patched copy's design file (``-D variant=revb -D design=build/revb/design.json``), so its bench, gate simulation, coverage and mutants run revision B's bench on revision B's RTL, and its equivalence and ``rtl`` checks compare the layout with the patched RTL.
 Its ``[frozen]`` table starts from the ``eco`` database and keeps ports, pins, pin order, outline, base layers and the clock tree, with met5 and via4 held; the corners are the late kit's.
 
-.. table:: Sign-off of revision B against the ``eco`` level
+.. table:: Sign-off of revision B against the ``eco`` level (runs s11 and s8)
 
-   ====================================  ============================  =========================
-   Figure                                ``bodensee_acq-revb``         ``bodensee_acq4-revb``
-   ====================================  ============================  =========================
-   verdict                               FAIL (power goal), 29 passed  PASS, 30 passed
-   setup at ss in func                   +0.581 ns (eco +0.581 ns)     +0.667 ns (eco +0.667 ns)
-   setup at ss in shift                  +0.887 ns                     +2.137 ns
-   hold                                  +0.107 ns                     +0.097 ns
-   power in the workload                 110.15 mW (goal 110)          95.64 mW (goal 100)
-   cells added, removed, resized, moved  0, 0, 0, 0                    0, 0, 0, 0
-   nets rerouted (sign-off)              63                            61
-   coverage, lines and branches          100%, 99.78%                  100%, 99.78%
-   mutants                               27 of 30, 18 of 20            27 of 30, 18 of 20
-   worst path through the patch          +6.244 ns                     +6.199 ns
-   ====================================  ============================  =========================
+   ====================================  =========================  =========================
+   Figure                                ``bodensee_acq-revb``      ``bodensee_acq4-revb``
+   ====================================  =========================  =========================
+   verdict                               PASS, 30 passed            PASS, 30 passed
+   setup at ss in func                   +0.615 ns (eco +0.615 ns)  +0.667 ns (eco +0.667 ns)
+   setup at ss in shift                  +2.176 ns                  +2.137 ns
+   hold                                  +0.094 ns                  +0.097 ns
+   power in the workload                 109.59 mW (goal 110)       95.64 mW (goal 100)
+   cells added, removed, resized, moved  0, 0, 0, 0                 0, 0, 0, 0
+   nets rerouted (sign-off)              62                         61
+   coverage, lines and branches          100%, 99.78%               100%, 99.78%
+   mutants                               27 of 30, 18 of 20         27 of 30, 18 of 20
+   worst path through the patch          +6.269 ns                  +6.199 ns
+   ====================================  =========================  =========================
 
-``make revb-compare`` holds each ``revb`` level to its floors: every path through the patch keeps at least 1.0 ns of setup at ss, and its worst setup at ss in func loses at most 50 ps against the ``eco`` level's (the derivative loses 0 ps, and so does the five-lane block).
-The sign-off counts of rerouted nets are one more than the route's own counts (62 and 60), which compare wire lengths and segment counts only.
-The five-lane ``revb`` level fails only its power goal, at the 110.15 mW of the ``eco`` level it is built on: the patch adds 0.002 mW.
-The first five-lane ``revb`` run was stopped by the machine's out-of-memory killer with four sign-off runs side by side, after 23 of its checks had passed; the figures above are from its second run.
+``make revb-compare`` holds each ``revb`` level to its floors: every path through the patch keeps at least 1.0 ns of setup at ss, and its worst setup at ss in func loses at most 50 ps against the ``eco`` level's (both products lose 0 ps).
+The sign-off counts of rerouted nets are three and one more than the route's own counts (59 and 60), which compare wire lengths and segment counts only.
+The five-lane sign-off runs are commit 6b2a2ce's, the derivative's commit d6944b2's on the same layouts as now, all with ``--record``.
+
+On run s9, the five-lane block's first attempt with spares, the ``revb`` level failed only its power goal, at the 110.15 mW of the ``eco`` level it was built on, with +0.581 ns at ss in func (0 ps lost), 63 nets rerouted, the patch's worst path at +6.244 ns and the patch adding 0.002 mW; its first run was stopped by the machine's out-of-memory killer with four sign-off runs side by side.
 The first ``revb`` runs of both products, on run s8's layouts, failed their gate simulation: the new scan-mode test changed ``scan_mode`` on the falling edge, where the bench's checks sample ``scan_out``, and the stitched netlist showed a chain's value for that instant.
 The bench patch now moves ``scan_mode`` a nanosecond after the edge.
 

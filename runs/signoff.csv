@@ -2,61 +2,61 @@ name,figure,value
 bodensee_acq-base,bench_cycles,216959
 bodensee_acq-base,bench_lanes,5
 bodensee_acq-base,bench_sweep_cycles,17019
-bodensee_acq-base,cell_area_um2,346096
+bodensee_acq-base,cell_area_um2,344754
 bodensee_acq-base,core_area_um2,4.61006e+06
 bodensee_acq-base,die_area_um2,4.70251e+06
-bodensee_acq-base,excepted_endpoints,1940
+bodensee_acq-base,excepted_endpoints,1936
 bodensee_acq-base,exceptions,10
-bodensee_acq-base,hold_slack_ns,0.103956
+bodensee_acq-base,hold_slack_ns,0.105222
 bodensee_acq-base,max_delays_ns,11.111
 bodensee_acq-base,period_ns,11.111
-bodensee_acq-base,power_mw,106.897
-bodensee_acq-base,setup_slack_ns,0.857151
+bodensee_acq-base,power_mw,106.357
+bodensee_acq-base,setup_slack_ns,0.789993
 bodensee_acq-base,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-base,synth_cells,27803
-bodensee_acq-base,timed_endpoints,23742
-bodensee_acq-base,wire_length_um,2.37933e+06
+bodensee_acq-base,timed_endpoints,23740
+bodensee_acq-base,wire_length_um,2.3733e+06
 bodensee_acq-eco,bench_cycles,216959
 bodensee_acq-eco,bench_lanes,5
 bodensee_acq-eco,bench_sweep_cycles,17019
-bodensee_acq-eco,cell_area_um2,364780
-bodensee_acq-eco,changed_cells_pct,9.35959
+bodensee_acq-eco,cell_area_um2,363424
+bodensee_acq-eco,changed_cells_pct,9.48364
 bodensee_acq-eco,core_area_um2,4.61006e+06
 bodensee_acq-eco,die_area_um2,4.70251e+06
-bodensee_acq-eco,excepted_endpoints,1940
+bodensee_acq-eco,excepted_endpoints,1936
 bodensee_acq-eco,exceptions,10
-bodensee_acq-eco,hold_slack_ns,0.107304
+bodensee_acq-eco,hold_slack_ns,0.095217
 bodensee_acq-eco,max_delays_ns,11.111
-bodensee_acq-eco,moved_cells,2423
+bodensee_acq-eco,moved_cells,2339
 bodensee_acq-eco,period_ns,11.111
-bodensee_acq-eco,power_mw,110.149
-bodensee_acq-eco,setup_slack_ns,0.581218
+bodensee_acq-eco,power_mw,109.594
+bodensee_acq-eco,setup_slack_ns,0.614524
 bodensee_acq-eco,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-eco,synth_cells,27803
-bodensee_acq-eco,timed_endpoints,23742
-bodensee_acq-eco,wire_length_um,2.39197e+06
+bodensee_acq-eco,timed_endpoints,23740
+bodensee_acq-eco,wire_length_um,2.38584e+06
 bodensee_acq-revb,bench_cycles,216959
 bodensee_acq-revb,bench_lanes,5
 bodensee_acq-revb,bench_sweep_cycles,17019
-bodensee_acq-revb,cell_area_um2,364780
+bodensee_acq-revb,cell_area_um2,363424
 bodensee_acq-revb,core_area_um2,4.61006e+06
 bodensee_acq-revb,die_area_um2,4.70251e+06
-bodensee_acq-revb,excepted_endpoints,1952
+bodensee_acq-revb,excepted_endpoints,1948
 bodensee_acq-revb,exceptions,10
-bodensee_acq-revb,hold_slack_ns,0.107161
+bodensee_acq-revb,hold_slack_ns,0.094373
 bodensee_acq-revb,max_delays_ns,11.111
 bodensee_acq-revb,period_ns,11.111
-bodensee_acq-revb,power_mw,110.151
+bodensee_acq-revb,power_mw,109.593
 bodensee_acq-revb,revb_cells_added,0
 bodensee_acq-revb,revb_cells_moved,0
 bodensee_acq-revb,revb_cells_removed,0
 bodensee_acq-revb,revb_cells_resized,0
-bodensee_acq-revb,revb_nets_rerouted,63
-bodensee_acq-revb,setup_slack_ns,0.581218
+bodensee_acq-revb,revb_nets_rerouted,62
+bodensee_acq-revb,setup_slack_ns,0.614524
 bodensee_acq-revb,sweep_cycles_at_4_lanes,21273.8
 bodensee_acq-revb,synth_cells,27900
-bodensee_acq-revb,timed_endpoints,23750
-bodensee_acq-revb,wire_length_um,2.39473e+06
+bodensee_acq-revb,timed_endpoints,23748
+bodensee_acq-revb,wire_length_um,2.38847e+06
 bodensee_acq4-base,bench_cycles,248244
 bodensee_acq4-base,bench_lanes,4
 bodensee_acq4-base,bench_sweep_cycles,19626

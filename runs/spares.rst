@@ -20,11 +20,19 @@ Flow figures are the flow's own timing with extracted wires, endpoint figures co
    s7    the group buffer a ``clkbuf_4`` beside the nearest sink, fed from its leaf, both products
    s8    the group buffer a ``clkbuf_8`` (commit b006aff), both products, ECO, revision B, sign-off
    s9    five lanes: every spare behind its group's buffer, one buffer at most on a leaf (commit d6944b2),
-         ECO and revision B at commit 2cfd0f6
+         ECO and revision B at commit 2cfd0f6, sign-off
+   s10   five lanes: spares out of the rows while the clock gates are placed and the tree is built, spare
+         flip-flops on register leaves again (two a leaf, 0.19 ns), repair 10% inside the capacitance and
+         slew limits; working copy, sign-off power check only
+   s11   five lanes: s10 with the spares also out of the rows while the other cells are legalized
+         (commit 6b2a2ce), ECO, revision B, sign-off
    ====  =====================================================================================================
 
 The derivative's layout of run s8 was built again at commits 908a371 (the spares' supply pins connected as they go in) and d6944b2, and its final and ECO DEFs came out byte-identical; the GDS files differ in their date fields only.
-The five-lane block's layout of release 1.4 is run s9: in s8 the ECO at the late kit's RC took one register leaf, which carried the twelve flip-flops of the cluster, to 159 ps of clock slew at tt against sign-off's 150 ps, and its ``eco`` and ``revb`` sign-off runs failed their clock checks on 15 pins.
+The five-lane block's layout of release 1.4 is run s11.
+In s8 the ECO at the late kit's RC took one register leaf, which carried the twelve flip-flops of the cluster, to 159 ps of clock slew at tt against sign-off's 150 ps, and its ``eco`` and ``revb`` sign-off runs failed their clock checks on 15 pins.
+Run s9 put every five-lane spare behind its group's buffer; its closed layout then failed the electrical check on one port net and its ECO the power goal by 0.15 mW (first attempt, below).
+Runs s10 and s11 are the second attempt, which passed.
 
 Spares
 ======
@@ -69,7 +77,7 @@ The spares at placement
 
 Before anything was routed, the first placement with spares was judged by ``make spares-check`` and ``make acq4-spares-check``: the sign-off command's early checks on the placed DEF, its equivalence and structure checks on the placed netlist, and the scan shift simulation through every chain.
 
-.. table:: Checks on the placed layouts of release 1.4 (the placement of runs s8 and s9)
+.. table:: Checks on the placed layouts of release 1.4 (the placement of run s11 at five lanes and of run s8 at four)
 
    ====================================  =====================================  =====================================
    Check                                 ``bodensee_acq``                       ``bodensee_acq4``
@@ -81,6 +89,7 @@ Before anything was routed, the first placement with spares was judged by ``make
                                          flip-flops, 0 mismatches               flip-flops, 0 mismatches
    ====================================  =====================================  =====================================
 
+The five-lane placement of run s11, whose spares go into free sites after the other cells are legalized, was checked again in the same way, with the same results (``make spares-check`` at commit 6b2a2ce).
 The sign-off equivalence check accepts the spare flip-flops without an entry, and so does its structure check.
 The project's own proof pairs registers by name, so its copy of the netlist takes out the spare flip-flops that no change has used and joins their links (``flow/proof_netlist.tcl``); with scan held off nothing reads them.
 Without that, the proof of the derivative's rewired netlist stopped undecided on 42 registers without a partner.
@@ -96,29 +105,39 @@ Taking register leaves within 80 um first (s4, s5), the rest beside a gate, left
 A clock buffer of the group's own, fed from the leaf's input net (s6), kept the slew but added its long wire to a trunk, and the skew grew to 0.50 ns (derivative) and 0.62 ns (five lanes).
 Placed beside the nearest sink and fed from its leaf, so that the leaf takes one more pin and the long wire hangs on the buffer's output, a ``clkbuf_4`` (s7) left far spares at 176 ps at tt, and a ``clkbuf_8`` (s8) brought them under 150 ps.
 In s8, 22 of the derivative's 44 spare flip-flops hang on register leaves within 65 um and the others sit behind 11 group buffers.
-On the five-lane block, whose cluster put twelve flip-flops on one leaf, every spare stands behind its group's buffer from s9 (29 buffers), and a leaf feeds one such buffer at most, a second group near it taking the first buffer's output (``SPARE_LEAF_REACH = 0`` and ``SPARE_LEAF_SHARE = 1`` in ``flow/bodensee_acq.mk``).
+On the five-lane block, whose cluster put twelve flip-flops on one leaf, every spare stood behind its group's buffer in s9 (29 buffers), and a leaf fed one such buffer at most, a second group near it taking the first buffer's output.
+That tree drew 0.69 mW more than release 1.2's (Power, below), and the cause was looked for on s9's placement at the tree stage.
+With the spare step left out of the flow, the tree of ``clk`` took 529 buffers, and both clocks' trees 546 with 232 ``clkbuf_16``, as in release 1.2; with s9's spares it took 612, with two levels more (path depth 9 to 13 against 8 to 11) and 0.5 ns more insertion (3.94 to 4.30 ns against 3.43 to 3.82 ns by the tree builder's estimate).
+Taking the spare cells out of the rows while the clock gates are placed at the centres of their branches and while the tree is built, and putting them back afterwards, brought the same placement to 537 buffers: the spares had stood where the legalizer put the gates.
+The rest, 267 ``clkbuf_16`` against 232, came from the registers, which the legalizer had moved round the spares by up to 21 um (median 1.4 um, 90% within 6.9 um) from their places without spares.
+From run s11 the five-lane spares therefore also leave the rows while the other cells are legalized, and are then put into the free sites nearest their places with every other cell held (``flow/spares_lift.tcl``, ``flow/spares_drop.tcl``); s11's tree of ``clk`` has 537 buffers, 234 of them ``clkbuf_16``.
+The spare flip-flops take register leaves within 80 um again, at most two a leaf and only while the worst slew at the leaf's sinks at ss by the placement estimate stays at or under 0.19 ns; a leaf at 0.218 ns by this estimate read 147 ps at tt with the late kit's RC in s9's ``eco`` sign-off.
+In s11, 14 of the 50 spare flip-flops stand on 8 register leaves within 33 um and 22 groups have a buffer of their own; the worst clock slew at tt is 132 ps at closure and 138 ps after the ECO (limit 150 ps).
+The settings are the five-lane block's (``flow/bodensee_acq.mk``); the derivative's leave the new steps off, and its tree stage writes the same database as in s8.
 The clock report leaves the spares out of the registers' arrival figures, and revision B's two flip-flops hang on register leaves (runs/revb.rst).
 
-.. table:: Tree of ``clk`` at ss in func, runs s9 (five lanes) and s8 (four lanes), spare flip-flops left out
+.. table:: Tree of ``clk`` at ss in func, runs s11 and s9 (five lanes) and s8 (four lanes), spare flip-flops left out
 
-   ===========================  ========================  ========================  =====================  =====================
-   Figure                       ``bodensee_acq``          ``bodensee_acq4``         ``bodensee_acq`` 1.2   ``bodensee_acq4`` 1.3
-   ===========================  ========================  ========================  =====================  =====================
-   buffers (group buffers)      641 (29)                  500 (11)                  546                    433
-   insertion, tree stage        4.236 ns                  3.831 ns                  3.726 ns               3.608 ns
-   skew, tree stage             0.312 ns                  0.238 ns                  0.251 ns               0.216 ns
-   insertion, routed            4.182 ns                  3.781 ns                                         3.615 ns
-   skew, routed                 0.309 ns                  0.307 ns                  0.478 ns               0.245 ns
-   insertion, ECO at late RC    4.309 ns                  3.895 ns
-   skew, ECO at late RC         0.314 ns                  0.291 ns
-   targets                      4.2 ns, 0.25 ns, 677      3.7 ns, 0.25 ns, 546
-   ===========================  ========================  ========================  =====================  =====================
+   ===========================  ====================  ====================  ========================  =====================  =====================
+   Figure                       ``bodensee_acq`` s11  ``bodensee_acq`` s9   ``bodensee_acq4`` s8      ``bodensee_acq`` 1.2   ``bodensee_acq4`` 1.3
+   ===========================  ====================  ====================  ========================  =====================  =====================
+   buffers (group buffers)      559 (22)              641 (29)              500 (11)                  546                    433
+   insertion, tree stage        3.978 ns              4.236 ns              3.831 ns                  3.726 ns               3.608 ns
+   skew, tree stage             0.254 ns              0.312 ns              0.238 ns                  0.251 ns               0.216 ns
+   insertion, routed            3.952 ns              4.182 ns              3.781 ns                                         3.615 ns
+   skew, routed                 0.340 ns              0.309 ns              0.307 ns                  0.478 ns               0.245 ns
+   insertion, ECO at late RC    4.080 ns              4.309 ns              3.895 ns
+   skew, ECO at late RC         0.344 ns              0.314 ns              0.291 ns
+   targets                      4.2 ns, 0.25 ns, 677  4.2 ns, 0.25 ns, 677  3.7 ns, 0.25 ns, 546
+   ===========================  ====================  ====================  ========================  =====================  =====================
 
-The derivative's insertion misses its target of 3.7 ns at every stage, and its skew meets 0.25 ns at the tree stage only; the five-lane block misses the skew target and meets the insertion at routing.
-The spares are not in the tree when it is built, so the cause is the placement that they changed: with 25 and 29 groups in place the registers spread further, and the tree builder needs more buffers and depth to reach them (489 buffers without the group buffers against 433 in release 1.3, and 612 against 546 on the five-lane block).
+The derivative's insertion misses its target of 3.7 ns at every stage, and its skew meets 0.25 ns at the tree stage only; the five-lane block of s11 meets the insertion target at every stage and misses the skew target after routing (0.340 ns, 0.254 ns at the tree stage).
+The spares are not in the tree when it is built, so the cause is the placement that they changed: on the derivative, 489 buffers without the group buffers against 433 in release 1.3.
+The five-lane runs above show how: the spares took the clock gates' places and pushed the registers apart.
+The derivative's layout, which passed sign-off with s8's tree, was not laid out again with the five-lane steps in this release, so its insertion miss stands.
 On the five-lane block the routed arrivals at ss of run s5 (extracted, spares left out) ran from 4.208 ns at bank 0's port registers, at the west end of the north row, to 4.630 ns at ``u_handoff.flush`` in the handoff region at the east edge; 1% to 99% of the registers lay within 4.281 and 4.552 ns.
 The latest are the handoff registers, lane 3's butterfly and ``u_registers.code_address``, the earliest bank 0's port registers, so the spread follows the distance from the ``clk`` pin on the west edge.
-The routed skew of 0.309 ns is less than release 1.2's 0.478 ns and still over the target of 0.25 ns.
+The routed skew of run s11, 0.340 ns, is less than release 1.2's 0.478 ns and still over the target of 0.25 ns.
 The insertion figures are integration figures: the hand-off views carry them, and the port budgets are judged against them by sign-off.
 
 Closure by class
@@ -142,28 +161,30 @@ Closure by class
 A dash is a class with no end under 2 ns.
 At placement and at the tree stage every class kept more than 0.85 ns, and both products were routed from a global route without overflow.
 Routed, the derivative's handoff ports keep 0.595 ns by the flow's timing, and sign-off reads +0.884 ns for the worst setup at ss in func.
+The table was not made again for s11; there the flow's worst setup at ss in func is 0.613 ns and sign-off's +0.790 ns, both on the ``handoff_rearm`` input, whose four hold buffers take about 0.63 ns at ss.
 
 The layouts were routed with no global route overflow and no router violation.
 The five-lane block's first route left two address nets of the code memory breaking the antenna rule at its pins on met3 (ratio 959 against 400, at the end of runs of 180 and 400 um down the channel west of the memory), where no diode can stand; sign-off's antenna check failed on them.
 The routing hook now routes such nets again on met1 and met2 (commit 295683b), and the route came out clean; the derivative's route, which had no such net, came out byte-identical.
 
-.. table:: Sign-off of the closed layouts and the ECOs of runs s9 (five lanes) and s8 (four lanes)
+.. table:: Sign-off of the closed layouts and the ECOs of runs s11 and s9 (five lanes) and s8 (four lanes)
 
-   ====================  ============================  ============================  ======================  =====================
-   Figure                ``bodensee_acq-base``         ``bodensee_acq-eco``          ``bodensee_acq4-base``  ``bodensee_acq4-eco``
-   ====================  ============================  ============================  ======================  =====================
-   verdict               FAIL (electrical), 28 passed  FAIL (power goal), 29 passed  PASS, 29 passed         PASS, 30 passed
-   setup at ss in func   +0.857 ns                     +0.581 ns                     +0.884 ns               +0.667 ns
-   setup at ss in shift  +1.268 ns                     +0.887 ns                     +2.468 ns               +2.139 ns
-   hold                  +0.104 ns                     +0.107 ns                     +0.002 ns               +0.097 ns
-   placed cells          35,695                        35,696                        29,364                  29,366
-   IR drop               0.27%                         0.28%                         0.26%                   0.26%
-   ====================  ============================  ============================  ======================  =====================
+   ====================  =======================  =======================  ============================  ============================  ======================  =====================
+   Figure                ``bodensee_acq-base``    ``bodensee_acq-eco``     ``bodensee_acq-base`` s9      ``bodensee_acq-eco`` s9       ``bodensee_acq4-base``  ``bodensee_acq4-eco``
+                         s11                      s11                                                                                  s8                      s8
+   ====================  =======================  =======================  ============================  ============================  ======================  =====================
+   verdict               PASS, 29 passed          PASS, 30 passed          FAIL (electrical), 28 passed  FAIL (power goal), 29 passed  PASS, 29 passed         PASS, 30 passed
+   setup at ss in func   +0.790 ns                +0.615 ns                +0.857 ns                     +0.581 ns                     +0.884 ns               +0.667 ns
+   setup at ss in shift  +2.413 ns                +2.182 ns                +1.268 ns                     +0.887 ns                     +2.468 ns               +2.139 ns
+   hold                  +0.105 ns                +0.095 ns                +0.104 ns                     +0.107 ns                     +0.002 ns               +0.097 ns
+   placed cells          35,206                   35,208                   35,695                        35,696                        29,364                  29,366
+   IR drop               0.27%                    0.28%                    0.27%                         0.28%                         0.26%                   0.26%
+   ====================  =======================  =======================  ============================  ============================  ======================  =====================
 
-The five-lane closed layout of run s9 failed the electrical check on one net: ``input172``, the port buffer of ``reg_wdata[25]``, drives 82.29 fF against its 81.49 fF limit and 1.518 ns against 1.5 ns at ss once extracted, where the flow's estimate met both.
-The placement of s8 and s9 is the same, and the closed layout of s8 passed every check; only the tree and the routes differ.
-The late-kit ECO repairs the net, and its ``eco`` and ``revb`` levels pass the electrical check; the miss stands in signoff/pending.
+The five-lane closed layout of run s9 failed the electrical check on one net: ``input172``, the port buffer of ``reg_wdata[25]``, drove 82.29 fF against its 81.49 fF limit and 1.518 ns against 1.5 ns at ss once extracted, where the flow's estimate met both.
+From s10 repair keeps 10% inside the capacitance and slew limits on the five-lane block (``CAP_MARGIN`` and ``SLEW_MARGIN``); in s11 that net carries 68.5 fF by the flow's extraction, and the closed layout passes the electrical check.
 The derivative's hold at closure is +0.002 ns, on top of the 50 ps hold uncertainty, and +0.097 ns after the ECO.
+The sign-off runs of s11 are commit 6b2a2ce's, with ``--record`` (runs/signoff.csv).
 
 
 Power
@@ -173,21 +194,23 @@ Power in the workload at tt by the sign-off power check, by class (estimates, on
 
 .. table:: Power by class, mW
 
-   =============  ===========  ==========  ==============  ============  ===========  ===============
-   Class          ``acq`` 1.2  ``acq`` s9  ``acq`` s9 eco  ``acq4`` 1.3  ``acq4`` s8  ``acq4`` s8 eco
-   =============  ===========  ==========  ==============  ============  ===========  ===============
-   macros         61.41        61.40       61.41                         54.32        54.32
-   sequential     14.96        15.17       15.61                         13.10        13.44
-   combinational  19.89        19.89       22.29                         16.99        19.12
-   clock network  9.35         10.44       10.84                         8.41         8.76
-   total          105.62       106.90      110.15          92.16         92.81        95.64
-   =============  ===========  ==========  ==============  ============  ===========  ===============
+   =============  ===========  ==========  ==============  ===========  ===============  ============  ===========  ===============
+   Class          ``acq`` 1.2  ``acq`` s9  ``acq`` s9 eco  ``acq`` s11  ``acq`` s11 eco  ``acq4`` 1.3  ``acq4`` s8  ``acq4`` s8 eco
+   =============  ===========  ==========  ==============  ===========  ===============  ============  ===========  ===============
+   macros         61.41        61.40       61.41           61.41        61.42                          54.32        54.32
+   sequential     14.96        15.17       15.61           15.22        15.65                          13.10        13.44
+   combinational  19.89        19.89       22.29           19.94        22.33                          16.99        19.12
+   clock network  9.35         10.44       10.84           9.79         10.19                          8.41         8.76
+   total          105.62       106.90      110.15          106.36       109.59           92.16         92.81        95.64
+   =============  ===========  ==========  ==============  ===========  ===============  ============  ===========  ===============
 
 The classes are the sign-off power check's; release 1.2's come from its run b4 and release 1.3's total from run c1.
 The spares and the new placement add 1.28 mW on the five-lane block and 0.65 mW on the derivative at closure, most of it in the clock network, with 95 and 67 more tree buffers (group buffers included) and the spare flip-flops' clock pins.
 The derivative keeps its goal of 100 mW in all three variants.
-The five-lane ECO draws 110.15 mW against its goal of at most 110 mW: the late kit's drive-2 swaps add 3.25 mW to 106.90 mW, as they added 3.22 mW in release 1.2, on a closure that the spares' clock network has raised by 1.09 mW.
-The miss stands in signoff/pending; a layout that keeps the five-lane spare flip-flops on register leaves where the leaf has room, with fewer group buffers, is the next attempt.
+In run s9 the five-lane ECO drew 110.15 mW against its goal of at most 110 mW: the late kit's drive-2 swaps added 3.25 mW to 106.90 mW, as they added 3.22 mW in release 1.2, on a closure that the spares' clock network had raised by 1.09 mW.
+Run s10, with the spares out of the rows for the tree and on register leaves again, drew 106.51 mW at closure (sign-off power check alone).
+Run s11, with the spares also out of the rows while the other cells are legalized, draws 106.36 mW at closure and 109.59 mW after the ECO, 0.41 mW under the goal: its clock network is 0.65 mW below s9's and 0.44 mW above release 1.2's, the rest of that being the 22 group buffers (0.36 mW by the flow's estimate) and the spare flip-flops' clock pins.
+The margin to the goal is thin, and the figures rest on the SRAMs' typical-only models and the 5 mW assumed for each macro.
 
 
 Late-kit ECO
@@ -198,13 +221,13 @@ The closed five-lane layout of s9 left one antenna diode abutting a tie cell, ag
 
 .. table:: Late-kit ECO
 
-   ====================  ==============================  ==============================
-   Figure                ``bodensee_acq``                ``bodensee_acq4``
-   ====================  ==============================  ==============================
-   banned cells swapped  3,340                           2,745
-   changed instances     9.36% (3,340 resized, 1 added)  9.35% (2,745 resized, 2 added)
-   moved cells           2,423                           1,960
-   spares changed        0                               0
-   nets rerouted         8,703                           7,199
-   ====================  ==============================  ==============================
+   ====================  ==============================  ==============================  ==============================
+   Figure                ``bodensee_acq`` s11            ``bodensee_acq`` s9             ``bodensee_acq4`` s8
+   ====================  ==============================  ==============================  ==============================
+   banned cells swapped  3,335                           3,340                           2,745
+   changed instances     9.48% (3,337 resized, 2 added)  9.36% (3,340 resized, 1 added)  9.35% (2,745 resized, 2 added)
+   moved cells           2,339                           2,423                           1,960
+   spares changed        0                               0                               0
+   nets rerouted         8,233                           8,703                           7,199
+   ====================  ==============================  ==============================  ==============================
 
