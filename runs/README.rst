@@ -520,6 +520,16 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      -
      - revb.rst: PASS, 0 cells changed, 62 nets rerouted
+   * - acq4 with the five-lane spare steps
+     - be4f22f
+     - routed (experiment)
+     - +0.74
+     - 0
+     - +0.07
+     - 0
+     - 0
+     -
+     - spares.rst: tree 571 buffers against 489, routed insertion 4.016 ns; derivative keeps s8
    * - release runs 1.4
      - 6b2a2ce
      - sign-off (release)

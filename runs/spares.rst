@@ -134,7 +134,9 @@ The clock report leaves the spares out of the registers' arrival figures, and re
 The derivative's insertion misses its target of 3.7 ns at every stage, and its skew meets 0.25 ns at the tree stage only; the five-lane block of s11 meets the insertion target at every stage and misses the skew target after routing (0.340 ns, 0.254 ns at the tree stage).
 The spares are not in the tree when it is built, so the cause is the placement that they changed: on the derivative, 489 buffers without the group buffers against 433 in release 1.3.
 The five-lane runs above show how: the spares took the clock gates' places and pushed the registers apart.
-The derivative's layout, which passed sign-off with s8's tree, was not laid out again with the five-lane steps in this release, so its insertion miss stands.
+The same steps were tried on the derivative as an experiment (its flow to the routed layout with the five-lane settings of the spares given on the command line, commit be4f22f, not kept): its tree of ``clk`` grew to 571 buffers against s8's 489, with 4.016 ns of routed insertion and 0.393 ns of skew against 3.781 and 0.307 ns, and 0.743 ns of setup at ss in func by the flow's timing.
+So the tree builder's result follows small changes of the placement more than it follows the spares' rule, and the five-lane gain is one measured outcome, not a cure that carries over.
+The derivative keeps run s8's layout, which passed sign-off, and its insertion miss stands.
 On the five-lane block the routed arrivals at ss of run s5 (extracted, spares left out) ran from 4.208 ns at bank 0's port registers, at the west end of the north row, to 4.630 ns at ``u_handoff.flush`` in the handoff region at the east edge; 1% to 99% of the registers lay within 4.281 and 4.552 ns.
 The latest are the handoff registers, lane 3's butterfly and ``u_registers.code_address``, the earliest bank 0's port registers, so the spread follows the distance from the ``clk`` pin on the west edge.
 The routed skew of run s11, 0.340 ns, is less than release 1.2's 0.478 ns and still over the target of 0.25 ns.
