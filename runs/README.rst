@@ -539,4 +539,4 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      -
      -
-     - release.rst: derivative's three levels and the five-lane base PASS
+     - release.rst: all six levels PASS

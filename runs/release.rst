@@ -11,7 +11,9 @@ Clean build
 A fresh clone of commit 6b2a2ce, whose files equal the release commit's but for the records and the README, with ``build`` linked to an empty folder, ran ``make layouts`` (both products' synthesis, layout to GDS, late-kit ECO, revision B and hand-off views, side by side at eight threads) in 14 minutes 7 seconds, beside three sign-off runs.
 The synthesized netlists of revision A and revision B of both products, the final, ECO and revision B DEFs of both products are byte-identical to those of the working checkout that the sign-off and release runs judged; the GDS files differ in their date records only (compared record by record with the dates left out).
 
-``make signoff`` in that clone (the six sign-off runs two at a time beside the own checks of both products) was started at 16:54 and had not ended when this record was written.
+``make signoff`` in that clone (the six sign-off runs two at a time beside the own checks of both products) first ran at commit 6b2a2ce, whose runs/signoff.csv still held run s9's figures: the five-lane ``base`` and ``eco`` runs failed their ``record`` check alone (28 and 29 checks passed), and the run was stopped.
+The clone was then brought to commit 68f7107, which holds the records of run s11 and no other change to the files that the build reads, and ``make signoff`` was started again at 17:45, with the layouts already built; it ended with exit 0 after 1 hour 55 minutes, the five-lane release run of ``revb`` beside it for the first 43 minutes.
+All six levels gave SIGNOFF PASS (the lock not applicable, as the clone has no locked limits beside it; the working checkout's release runs compared the lock), every own check of both products passed (scan shift, handoff latency, X check, floorplan and scan targets with 0 misses, banned cells), and ``revb-compare`` held both products (0 ps lost, patch paths at +6.269 and +6.199 ns).
 
 Release runs
 ============
@@ -50,7 +52,22 @@ The derivative's runs took 40, 43 and 39 minutes; the base run started at commit
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS bodensee_acq-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The five-lane base run took 48 minutes. The five-lane ``eco`` and ``revb`` release runs had not ended when this record was written.
+    signoff run signoff/bodensee_acq.toml -D variant=eco --release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 879 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff run signoff/bodensee_acq.toml -D variant=revb -D design=build/revb/design.json --release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       8 of 8 items passed, 759 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS bodensee_acq-revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The five-lane runs took 48, 52 and 48 minutes.
+All six release runs of release 1.4 passed, the lock, the frozen tables and the goals included, the power goals among them.
 
 CI
 ==
