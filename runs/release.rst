@@ -3,6 +3,7 @@ Release 1.4
 ===========
 
 Release 1.4 puts spare cells into both products and makes revision B on each product's late-kit database by a metal-only ECO (runs/spares.rst, runs/revb.rst).
+Release 1.4 is commit 28b1de3.
 Its layouts are run s11 for the five-lane block (commit 6b2a2ce) and run s8 for the derivative (commit b006aff, rebuilt byte for byte at every later commit up to 6b2a2ce), judged by the sign-off runs with ``--record`` listed in the README; signoff/pending is empty.
 
 Clean build
