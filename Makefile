@@ -329,20 +329,43 @@ $(FLOW_DIR)/banned.rpt: $(FLOW_DIR)/final.def
 banned: $(FLOW_DIR)/banned.rpt
 
 # hand-off views of the final database
-# Each corner's timing model is written in a session that holds only that corner, from the final
-# constraints without the port drivers, which name the slow library and would enter every arc.
+# Each mode's timing model at each corner is written in a session that holds only that corner, from
+# the final constraints without the port drivers, which name the slow library and would enter every
+# arc, and with the mode's case analysis: TOP_ss.lib and TOP_ff.lib describe func, TOP_shift_ss.lib
+# and TOP_shift_ff.lib describe shift. The clock tree paths come from the same model written with
+# only the port registers clocked, and the reset inputs' groups from it written with ideal clocks
+# (flow/model_splice.py).
+VIEW_MODELS = $(foreach corner,ss ff,$(TOP)_$(corner).lib $(TOP)_shift_$(corner).lib $(TOP)_$(corner).spef)
 VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-	$(foreach corner,ss ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+	$(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS))
+# inputs bounded by a set_max_delay that ignores clock latency (constraints/crossings.sdc)
+BOUNDED_PORTS = rst_n reg_rst_n
+CLOCK_PORTS = clk reg_clk
 
-$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef &: $(FLOW_DIR)/final.def flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
+# timing_views DATABASE,VIEWS,SS_RULES,FF_RULES,SDC
+define timing_views
+	mkdir -p $(2)
 	for corner in ss ff; do \
-		if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(SS_RC_RULES); other=fast; else libs="$(FF_LIBS)"; rules=$(FF_RC_RULES); other=slow; fi; \
-		grep -v -e '^set_driving_cell' -e "_lib_$$other/" $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_DIR)/model_$$corner.sdc; \
-		LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$$libs" RC_RULES=$$rules CORNER=$$corner \
-		VIEW_SDC=$(VIEWS_DIR)/model_$$corner.sdc VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(TOP) \
-		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+		if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=$(3); other=fast; else libs="$(FF_LIBS)"; rules=$(4); other=slow; fi; \
+		for mode in func shift; do \
+			if [ $$mode = func ]; then name=$(TOP)_$$corner; else name=$(TOP)_shift_$$corner; fi; \
+			{ grep -v -e '^set_driving_cell' -e "_lib_$$other/" $(5); grep '^set_case_analysis' constraints/$$mode.sdc; } \
+				> $(2)/model_$${mode}_$$corner.sdc; \
+			LAYOUT_ODB=$(1) LIB_FILES="$$libs" RC_RULES=$$rules CORNER=$$corner VIEW_MODE=$$mode BOUNDED_PORTS="$(BOUNDED_PORTS)" \
+			VIEW_SDC=$(2)/model_$${mode}_$$corner.sdc VIEWS_DIR=$(2) DESIGN_NAME=$(TOP) \
+			$(LAYOUT_RUN) flow/views.tcl > $(2)/views_$${mode}_$$corner.log 2>&1 || { tail -5 $(2)/views_$${mode}_$$corner.log; exit 1; }; \
+			python3 flow/model_splice.py --model $(2)/$$name.lib --source $(2)/$${name}_port_registers.lib \
+				--pins $(CLOCK_PORTS) --types min_clock_tree_path max_clock_tree_path -o $(2)/$$name.lib || exit 1; \
+			python3 flow/model_splice.py --model $(2)/$$name.lib --source $(2)/$${name}_ideal_clocks.lib \
+				--pins $(BOUNDED_PORTS) -o $(2)/$$name.lib || exit 1; \
+			rm $(2)/$${name}_port_registers.lib $(2)/$${name}_ideal_clocks.lib; \
+		done; \
 	done
+endef
+VIEW_SCRIPTS = flow/views.tcl flow/model_splice.py constraints/func.sdc constraints/shift.sdc
+
+$(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS)) &: $(FLOW_DIR)/final.def $(VIEW_SCRIPTS)
+	$(call timing_views,$(FLOW_RESULTS)/6_final.odb,$(VIEWS_DIR),$(SS_RC_RULES),$(FF_RC_RULES),$(FLOW_RESULTS)/6_final.sdc)
 
 $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.def flow/abstract.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -359,6 +382,90 @@ $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(FLOW_DIR)/final.def
 	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/$(TOP).sdc
 
 views: $(VIEW_FILES)
+
+# The hand-off timing models against the flat timing of the same database on the same extraction (the
+# view's SPEF): each mode's model at each corner read as a cell in a wrapper, and the routed database
+# as it is, both under the final constraints' port budgets referenced to the clock ports, the mode's
+# case analysis and func's port drivers. scripts/views_compare.py reports the largest difference of
+# each port group and fails on one over 20 ps either way, outside what flow/views_compare.toml
+# allows with its reason.
+COMPARE_SCRIPTS = flow/views_compare.tcl scripts/views_compare.py flow/views_compare.toml constraints/interfaces.sdc
+
+# the port groups that each mode times
+VIEW_GROUPS_FUNC = sample handoff register resets insertion
+VIEW_GROUPS_SHIFT = scan insertion
+
+# compare_views DATABASE,VIEWS,LABEL
+define compare_views
+	@mkdir -p $(2)/compare; status=0; \
+	for corner in ss ff; do \
+		if [ $$corner = ss ]; then cells=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib; libs="$(SS_LIBS)"; \
+		else cells=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib; libs="$(FF_LIBS)"; fi; \
+		for mode in func shift; do \
+			if [ $$mode = func ]; then name=$(TOP)_$$corner; else name=$(TOP)_shift_$$corner; fi; \
+			out=$(2)/compare/$${mode}_$$corner; \
+			{ sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(2)/model_$${mode}_$$corner.sdc | grep -v -e '_lib_slow/' -e '_lib_fast/'; \
+				grep '^set_driving_cell' constraints/interfaces.sdc; } > $$out.sdc; \
+			grep -e '_lib_slow/' -e '_lib_fast/' $(2)/model_$${mode}_$$corner.sdc > $${out}_inside.sdc; \
+			COMPARE_SIDE=model LIB_FILES="$$cells" MODEL_LIB=$(2)/$$name.lib MODEL_LEF=$(2)/$(TOP).lef \
+				TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef VIEW_NETLIST=$(2)/$(TOP).v COMPARE_SDC=$$out.sdc \
+				COMPARE_OUT=$${out}_model.txt DESIGN_NAME=$(TOP) $(LAYOUT_RUN) flow/views_compare.tcl > $${out}_model.log 2>&1 & model=$$!; \
+			COMPARE_SIDE=flat LIB_FILES="$$libs" LAYOUT_ODB=$(1) VIEW_SPEF=$(2)/$(TOP)_$$corner.spef \
+				INSIDE_SDC=$${out}_inside.sdc COMPARE_SDC=$$out.sdc COMPARE_OUT=$${out}_flat.txt DESIGN_NAME=$(TOP) \
+				$(LAYOUT_RUN) flow/views_compare.tcl > $${out}_flat.log 2>&1 & flat=$$!; \
+			wait $$model || { status=1; echo "views-compare $(3) $$mode $$corner: the model side failed"; tail -3 $${out}_model.log; continue; }; \
+			wait $$flat || { status=1; echo "views-compare $(3) $$mode $$corner: the flat side failed"; tail -3 $${out}_flat.log; continue; }; \
+			python3 scripts/views_compare.py --flat $${out}_flat.txt --model $${out}_model.txt --lib $(2)/$$name.lib \
+				--sdc $$out.sdc --allow flow/views_compare.toml --label "$(3) $$mode $$corner" \
+				--expect $$(if [ $$mode = func ]; then echo $(VIEW_GROUPS_FUNC); else echo $(VIEW_GROUPS_SHIFT); fi) \
+				-o $$out.rpt > /dev/null || status=1; \
+			tail -1 $$out.rpt; \
+		done; \
+	done; \
+	exit $$status
+endef
+
+views-compare: $(VIEW_FILES) $(COMPARE_SCRIPTS)
+	$(call compare_views,$(FLOW_RESULTS)/6_final.odb,$(VIEWS_DIR),$(PRODUCT)-base)
+
+# The comparison must fail on a model with one arc changed by 100 ps: handoff_rearm's setup arc of the
+# base level's func model at ss, made 100 ps shorter, so that the model promises 100 ps too much.
+views-compare-test: $(VIEW_FILES) $(COMPARE_SCRIPTS) scripts/model_arc_shift.py
+	@rm -rf $(VIEWS_DIR)/compare_test; mkdir -p $(VIEWS_DIR)/compare_test
+	@cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_*.spef $(VIEWS_DIR)/model_*.sdc $(VIEWS_DIR)/compare_test/
+	@for lib in $(VIEWS_DIR)/$(TOP)_*.lib; do cp $$lib $(VIEWS_DIR)/compare_test/; done
+	@python3 scripts/model_arc_shift.py --lib $(VIEWS_DIR)/$(TOP)_ss.lib --pin handoff_rearm --type setup_rising \
+		--ns -0.100 -o $(VIEWS_DIR)/compare_test/$(TOP)_ss.lib
+	@$(MAKE) --no-print-directory -s compare-test-run > $(VIEWS_DIR)/compare_test.log 2>&1; status=$$?; \
+	test $$status -ne 0 || { echo "views-compare-test: the changed model passed"; exit 1; }; \
+	grep -q '^MISS  handoff setup: 100\.[0-9] ps at handoff_rearm clk setup' $(VIEWS_DIR)/compare_test/compare/func_ss.rpt \
+		|| { echo "views-compare-test: no miss of about 100 ps on handoff_rearm's setup"; cat $(VIEWS_DIR)/compare_test/compare/func_ss.rpt; exit 1; }; \
+	echo "views-compare-test: the model with one arc 100 ps short fails, as it must: $$(grep '^MISS  handoff' $(VIEWS_DIR)/compare_test/compare/func_ss.rpt)"
+
+compare-test-run:
+	$(call compare_views,$(FLOW_RESULTS)/6_final.odb,$(VIEWS_DIR)/compare_test,$(PRODUCT)-base-changed)
+
+# The comparison itself on hand-written tables (tests/cases/views): the matching model passes, and a
+# model whose setup arc is 100 ps short, or which lacks one port's arcs, fails.
+VIEW_CASES = tests/cases/views
+VIEW_CASE_RUN = python3 scripts/views_compare.py --flat $(VIEW_CASES)/flat.txt --lib $(VIEW_CASES)/model.lib \
+	--sdc $(VIEW_CASES)/compare.sdc --allow $(VIEW_CASES)/allow.toml --expect sample handoff resets insertion
+
+views-compare-cases:
+	@mkdir -p $(BUILD)/views_cases
+	@$(VIEW_CASE_RUN) --model $(VIEW_CASES)/model.txt --label case-model > $(BUILD)/views_cases/model.rpt \
+		|| { cat $(BUILD)/views_cases/model.rpt; echo "views-compare-cases: the matching model failed"; exit 1; }
+	@$(VIEW_CASE_RUN) --model $(VIEW_CASES)/model_shifted.txt --label case-shifted > $(BUILD)/views_cases/shifted.rpt; \
+	test $$? -eq 1 || { echo "views-compare-cases: the shifted model passed"; exit 1; }; \
+	grep -q '^MISS  handoff setup: 100\.9 ps at handoff_rearm clk setup rise' $(BUILD)/views_cases/shifted.rpt \
+		|| { cat $(BUILD)/views_cases/shifted.rpt; echo "views-compare-cases: no miss on handoff_rearm's setup"; exit 1; }
+	@$(VIEW_CASE_RUN) --model $(VIEW_CASES)/model_missing.txt --label case-missing > $(BUILD)/views_cases/missing.rpt; \
+	test $$? -eq 1 || { echo "views-compare-cases: the model without reg_ack passed"; exit 1; }; \
+	grep -q '^MISS  reg_ack reg_clk max rise: only in the flat timing' $(BUILD)/views_cases/missing.rpt \
+		|| { cat $(BUILD)/views_cases/missing.rpt; echo "views-compare-cases: no miss on reg_ack"; exit 1; }
+	@echo "views-compare-cases: the matching model passes; the model 100 ps short on one arc and the model without reg_ack fail, as they must"
+
+.PHONY: views-compare views-compare-test compare-test-run views-compare-cases
 
 # figures of each stage, for the record of the run
 $(FLOW_DIR)/run_summary.txt: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/banned.rpt $(VIEW_FILES) $(FLOW_DIR)/cts_clocks.rpt \
@@ -547,6 +654,7 @@ include tools/power.mk
 checks-product: gds views eco revb revb-views
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco checks-revb || status=1; \
+	$(MAKE) --no-print-directory views-compare eco-views-compare revb-views-compare views-compare-test || status=1; \
 	exit $$status
 
 # Both products: their layouts, ECOs and revision B side by side after the shared kit views, then the

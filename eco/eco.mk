@@ -60,17 +60,10 @@ $(ECO_DIR)/eco_clocks.rpt: $(ECO_DIR)/eco.def scripts/clock_report.tcl
 # hand-off views of the ECO, timed at the late kit's extraction rules from the closed layout's constraints
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_VIEW_FILES = $(ECO_VIEWS)/$(TOP).gds $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).sdc \
-	$(foreach corner,ss ff,$(ECO_VIEWS)/$(TOP)_$(corner).lib $(ECO_VIEWS)/$(TOP)_$(corner).spef)
+	$(addprefix $(ECO_VIEWS)/,$(VIEW_MODELS))
 
-$(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib $(ECO_VIEWS)/$(TOP)_ss.spef $(ECO_VIEWS)/$(TOP)_ff.spef &: $(ECO_DIR)/eco.def flow/views.tcl
-	mkdir -p $(ECO_VIEWS)
-	for corner in ss ff; do \
-		if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=max; other=fast; else libs="$(FF_LIBS)"; rules=min; other=slow; fi; \
-		grep -v -e '^set_driving_cell' -e "_lib_$$other/" $(ECO_START)/6_final.sdc > $(ECO_VIEWS)/model_$$corner.sdc; \
-		LAYOUT_ODB=$(ECO_DIR)/eco.odb LIB_FILES="$$libs" RC_RULES=$(LATE_KIT_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-		CORNER=$$corner VIEW_SDC=$(ECO_VIEWS)/model_$$corner.sdc VIEWS_DIR=$(ECO_VIEWS) DESIGN_NAME=$(TOP) \
-		$(LAYOUT_RUN) flow/views.tcl > $(ECO_VIEWS)/views_$$corner.log 2>&1 || { tail -5 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
+$(addprefix $(ECO_VIEWS)/,$(VIEW_MODELS)) &: $(ECO_DIR)/eco.def $(VIEW_SCRIPTS)
+	$(call timing_views,$(ECO_DIR)/eco.odb,$(ECO_VIEWS),$(LATE_KIT_DIR)/rules.openrcx.sky130A.max.calibre,$(LATE_KIT_DIR)/rules.openrcx.sky130A.min.calibre,$(ECO_START)/6_final.sdc)
 
 $(ECO_VIEWS)/$(TOP).lef: $(ECO_DIR)/eco.def flow/abstract.tcl
 	mkdir -p $(ECO_VIEWS)
@@ -92,3 +85,9 @@ eco-signoff: eco
 	signoff run signoff/bodensee_acq.toml -D variant=eco --out $(BUILD)/signoff_eco
 
 .PHONY: eco eco-banned-test eco-signoff
+
+# the hand-off timing models against the flat timing (see views-compare)
+eco-views-compare: $(ECO_VIEW_FILES) $(COMPARE_SCRIPTS)
+	$(call compare_views,$(ECO_DIR)/eco.odb,$(ECO_VIEWS),$(PRODUCT)-eco)
+
+.PHONY: eco-views-compare

@@ -131,17 +131,10 @@ revb-compare: $(REVB_LAYOUT)/patch_paths.rpt
 # hand-off views of revision B, timed at the late kit's extraction rules as the ECO's are
 REVB_VIEWS = $(REVB_LAYOUT)/views
 REVB_VIEW_FILES = $(REVB_VIEWS)/$(TOP).gds $(REVB_VIEWS)/$(TOP).lef $(REVB_VIEWS)/$(TOP).v $(REVB_VIEWS)/$(TOP).sdc \
-	$(foreach corner,ss ff,$(REVB_VIEWS)/$(TOP)_$(corner).lib $(REVB_VIEWS)/$(TOP)_$(corner).spef)
+	$(addprefix $(REVB_VIEWS)/,$(VIEW_MODELS))
 
-$(REVB_VIEWS)/$(TOP)_ss.lib $(REVB_VIEWS)/$(TOP)_ff.lib $(REVB_VIEWS)/$(TOP)_ss.spef $(REVB_VIEWS)/$(TOP)_ff.spef &: $(REVB_LAYOUT)/revb.def flow/views.tcl
-	mkdir -p $(REVB_VIEWS)
-	for corner in ss ff; do \
-		if [ $$corner = ss ]; then libs="$(SS_LIBS)"; rules=max; other=fast; else libs="$(FF_LIBS)"; rules=min; other=slow; fi; \
-		grep -v -e '^set_driving_cell' -e "_lib_$$other/" $(ECO_START)/6_final.sdc > $(REVB_VIEWS)/model_$$corner.sdc; \
-		LAYOUT_ODB=$(REVB_LAYOUT)/revb.odb LIB_FILES="$$libs" RC_RULES=$(LATE_KIT_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-		CORNER=$$corner VIEW_SDC=$(REVB_VIEWS)/model_$$corner.sdc VIEWS_DIR=$(REVB_VIEWS) DESIGN_NAME=$(TOP) \
-		$(LAYOUT_RUN) flow/views.tcl > $(REVB_VIEWS)/views_$$corner.log 2>&1 || { tail -5 $(REVB_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
+$(addprefix $(REVB_VIEWS)/,$(VIEW_MODELS)) &: $(REVB_LAYOUT)/revb.def $(VIEW_SCRIPTS)
+	$(call timing_views,$(REVB_LAYOUT)/revb.odb,$(REVB_VIEWS),$(LATE_KIT_DIR)/rules.openrcx.sky130A.max.calibre,$(LATE_KIT_DIR)/rules.openrcx.sky130A.min.calibre,$(ECO_START)/6_final.sdc)
 
 $(REVB_VIEWS)/$(TOP).lef: $(REVB_LAYOUT)/revb.def flow/abstract.tcl
 	mkdir -p $(REVB_VIEWS)
@@ -187,3 +180,9 @@ revb-checks-test:
 	@echo "revb-checks-test: the net over its limits and the comparison's two misses fail, as they must"
 
 .PHONY: revb-checks-test
+
+# the hand-off timing models against the flat timing (see views-compare)
+revb-views-compare: $(REVB_VIEW_FILES) $(COMPARE_SCRIPTS)
+	$(call compare_views,$(REVB_LAYOUT)/revb.odb,$(REVB_VIEWS),$(PRODUCT)-revb)
+
+.PHONY: revb-views-compare

@@ -40,6 +40,7 @@ not_run() {
 # model and cases
 step model python3 -m pytest -q model
 step cases python3 model/gen_cases.py --check
+step views make views-compare-cases
 
 # Build the shared SRAM views before the flows start, because two makes that find them missing
 # write the same files.
@@ -112,7 +113,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model cases kit function flow flow-checks-fail early revb-copy revb-function revb-synth revb-early \
+for name in model cases views kit function flow flow-checks-fail early revb-copy revb-function revb-synth revb-early \
   acq4-function acq4-flow acq4-early acq4-revb-copy acq4-revb-bench; do
   if [ -f "$logs/$name.result" ]; then
     read -r status seconds rest < "$logs/$name.result"
