@@ -188,6 +188,64 @@ From s10 repair keeps 10% inside the capacitance and slew limits on the five-lan
 The derivative's hold at closure is +0.002 ns, on top of the 50 ps hold uncertainty, and +0.097 ns after the ECO.
 The sign-off runs of s11 are commit 6b2a2ce's, with ``--record`` (runs/signoff.csv).
 
+Worst hold at closure
+=====================
+
+At every level the worst hold is the ``handoff_rearm`` input into ``u_handoff.rearm_q1`` at ff.
+Func and shift give it the same slack, because both modes take the same minimum input delay of 0 ns against the same reference register.
+The figures are those of the release runs of release 1.4 (Release 1.4, Release runs), on the layouts of run s11 (five lanes) and run s8 (four lanes).
+
+The input delay of ``handoff_rearm`` is referenced to the clock pin of the register nearest the mean clock arrival (``at_mean_arrival`` in ``constraints/interfaces.sdc``).
+The hold check therefore launches the port at that register's early clock arrival and captures it at the late arrival of ``rearm_q1``.
+On the derivative's closed layout (s8) the reference is ``u_handoff.handoff_late[17]`` at 1.3005 ns at ff, and ``rearm_q1`` is clocked behind ``clkbuf_leaf_42_clk`` at 1.3775 ns, 77 ps later.
+Without the derates of 0.95 and 1.05 these arrivals are 1.369 ns (the mean clock arrival in the sign-off report) and 1.312 ns, so the capture register is clocked 57 ps before the mean and the derates alone move it after the launch.
+The timer credits no reconvergence pessimism to a launch at a reference pin, although both clock paths share the tree down to ``clkbuf_leaf_19_clk``.
+The data path is the port and its input buffer ``input132`` (78 ps) with no hold buffer, and the 50 ps of hold uncertainty leaves +0.002 ns.
+After the tree the flow's timing read +0.07 ns on this path at ff, above the 0.05 ns that repair keeps on the handoff input (``handoff_hold_relief`` in ``flow/common.tcl``), so no buffer was added.
+Routed, the flow's timing reads 0.00 ns.
+The same path is also the worst hold at ss (+0.217 ns) and at tt (+0.052 ns).
+
+::
+
+    timing/shift/ff_n40C_1v95/hold.rpt, run s8, base
+    Startpoint: handoff_rearm (input port clocked by clk)
+    Endpoint: u_handoff.rearm_q1$_DFF_PP0_
+                        0.0748    0.0012    1.3005 ^ u_handoff.handoff_late[17]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                  0.0000    1.3005 ^ input external delay
+       1    9.9179    0.0426    0.0271    1.3276 ^ handoff_rearm (in)
+       1    2.7774    0.0321    0.0512    1.3788 ^ input132/X (sky130_fd_sc_hd__buf_1)
+                        0.0321    0.0001    1.3789 ^ u_handoff.rearm_q1$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)
+       2   10.4966    0.0370    0.1279    1.3773 ^ clkbuf_leaf_42_clk/X (sky130_fd_sc_hd__clkbuf_4)
+                        0.0370    0.0003    1.3775 ^ u_handoff.rearm_q1$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                  0.0500    1.4275   clock uncertainty
+                                  0.0000    1.4275   clock reconvergence pessimism
+                                 -0.0508    1.3767   library hold time
+                                            0.0022   slack (MET)
+
+    report.json, slack
+    hold/func/ff_n40C_1v95   0.002246 ns (at least 0), handoff_rearm to u_handoff.rearm_q1$_DFF_PP0_/D
+    hold/shift/ff_n40C_1v95  0.002246 ns (at least 0), handoff_rearm to u_handoff.rearm_q1$_DFF_PP0_/D
+
+No layout change follows, for three reasons.
+The slack is taken after the 50 ps of hold uncertainty that the limits ask for, and the level passes sign-off (SIGNOFF PASS, every hold item at least 0 ns).
+The base database is not the one that goes to manufacture: the late-kit ECO's hold repair, at its margin of 0.05 ns, added two ``buf_1`` on this path (``hold5833`` and ``hold5834``, 96 ps at ff), so the derivative's late-kit database and revision B keep +0.097 ns.
+Release 1.4 keeps the closed layout of run s8 as it was signed off, and a change to it would also change the ECO and revision B built on it.
+In shift the D pin captures nothing, because case analysis holds ``scan_en`` high and the flip-flop's scan enable, which ``scan_en`` drives, selects its scan input.
+The library's hold check on D carries no condition, however, so the timer reports the path in both modes, and in func at ff, where D is captured, the same path keeps the same +0.002 ns.
+
+.. table:: Worst hold at closure, release runs of release 1.4 (runs s11 and s8)
+
+   ======================  ===========  ======  =========  ==============================================  ========================================================================
+   Level                   Mode         Corner  Slack      Startpoint → endpoint                           Cause
+   ======================  ===========  ======  =========  ==============================================  ========================================================================
+   ``bodensee_acq-base``   func, shift  ff      +0.105 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  four hold buffers (0.19 ns) against a capture clock 0.190 ns after the reference
+   ``bodensee_acq-eco``    func, shift  ff      +0.095 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  the same buffers at the late kit's RC, capture clock 0.205 ns after
+   ``bodensee_acq-revb``   func, shift  ff      +0.094 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  as at ``eco``, no cell of the path changed
+   ``bodensee_acq4-base``  func, shift  ff      +0.002 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  no hold buffer, capture clock 77 ps after the reference
+   ``bodensee_acq4-eco``   func, shift  ff      +0.097 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  two hold buffers from the ECO's repair (96 ps)
+   ``bodensee_acq4-revb``  func, shift  ff      +0.097 ns  ``handoff_rearm`` → ``u_handoff.rearm_q1`` (D)  as at ``eco``, no cell of the path changed
+   ======================  ===========  ======  =========  ==============================================  ========================================================================
+
 
 Power
 =====
