@@ -151,7 +151,7 @@ They hold when the chip's tree delivers the edge to the block's clock pin one me
    ``reg_clk`` moves by +0.270 ns at ss and +0.093 ns at ff against release 1.1.
    The handoff registers stand at the east edge beside their pins, and their clocks arrive up to 0.31 ns before the mean at ss.
 
-The timing models start their arcs at the clock pins, so they contain this delay.
+The timing models start their arcs at the clock pins, so they contain this delay, and their clock tree paths give the earliest and latest insertion at the port registers (Hand-off views, Timing models).
 
 Resets
 ======
@@ -296,9 +296,12 @@ A set holds the files below, named after ``bodensee_acq``.
    * - LEF (``.lef``)
      - abstract written by the router from the final database, with every occupied layer obstructed over the outline
      - the same from the ECO's database
-   * - Liberty (``_ss.lib``, ``_ff.lib``)
-     - timing models written by the router, each corner in a session that holds only that corner's libraries, from the final SDC without its ``set_driving_cell`` lines, on wires extracted with the kit's max (ss) and min (ff) rules
+   * - Liberty, func (``_ss.lib``, ``_ff.lib``)
+     - timing models of func written by the router, each corner in a session that holds only that corner's libraries, from the final SDC without its ``set_driving_cell`` lines and with func's case analysis, on wires extracted with the kit's max (ss) and min (ff) rules
      - the same on the ECO's database with the closed layout's final SDC, on wires extracted with the late kit's max and min rules
+   * - Liberty, shift (``_shift_ss.lib``, ``_shift_ff.lib``)
+     - the same with shift's case analysis
+     - the same with shift's case analysis
    * - Netlist (``.v``)
      - the final netlist, written by the router at the flow's finish step
      - written by the router at the end of the ECO, without physical-only cells
@@ -312,7 +315,36 @@ A set holds the files below, named after ``bodensee_acq``.
 The ss libraries are ``sky130_fd_sc_hd__ss_100C_1v60`` and the SRAMs' slow copies, and the ff libraries ``sky130_fd_sc_hd__ff_n40C_1v95`` and their fast copies.
 The copies are the SRAMs' typical Liberty under a name for each corner, without the pin slew limits that no cell of the kit meets.
 The driving cells are left out of the models because they name the slow library and would enter every arc at the fast corner.
-Each model is written with a timing report of its corner beside it (``timing_ss.rpt``, ``timing_ff.rpt``).
+Each model is written with a timing report of its mode and corner beside it (``timing_ss.rpt``, ``timing_shift_ss.rpt`` and so on).
+
+Timing models
+-------------
+
+The func models describe the block with ``scan_en`` and ``scan_mode`` low, and the shift models with both high.
+Each carries the setup and hold arcs of every data input against its clock pin, the clock-to-output arcs of every output, the clock pins' minimum period and pulse widths, and the clock tree paths.
+The clock tree paths are the earliest and latest arrival at the port registers, the registers that the inputs reach and that launch the outputs.
+The chip's tree is balanced against them.
+The other registers, the spare flip-flops and the SRAMs do not enter them, and the minimum period stands for every internal path.
+
+The models agree with the block's flat timing when the chip times them with sign-off's derates of 0.95 early and 1.05 late.
+Their clock-to-output arcs and clock tree paths are nominal and take the chip's derates, and their setup and hold arcs already hold the block's.
+``make views-compare`` compares each model with the flat timing of its database (runs/views.rst).
+In func the largest differences are 7 ps on the handoff port and 3 ps on the clock insertion, and 30 ps at ss on the sample and register inputs with the longest wires from the pin (``sample_first`` and ``reg_addr[0]`` on the five-lane block, 12 ps at ff).
+These read late in the model because a Liberty pin holds the port wire as a lumped capacitance.
+Setup is then pessimistic and hold optimistic, so the chip must keep 30 ps of hold margin at ss on these inputs, or time them on the netlist view with its SPEF.
+
+The models leave out the following:
+
+- the scan ports in func, whose inputs ``scan_mode`` gates off and whose outputs it holds, and ``scan_en`` and ``scan_mode`` themselves in both modes, which are held by case analysis,
+- any hold check on ``rst_n`` and ``reg_rst_n``, which are asynchronous,
+- the internal paths, among them every path between ``clk`` and ``reg_clk``, since no port path crosses the clocks.
+
+The arcs of ``rst_n`` and ``reg_rst_n`` are their recovery checks at the synchronizers, written as setup arcs without the block's clock latency.
+They hold when the chip bounds the reset from its source to the block pin with a ``set_max_delay`` that ignores clock latency, as the block's own constraints do (constraints/crossings.sdc), and not when the chip times the reset as a clocked input.
+The shift models' reset arcs are up to 57 ps pessimistic at ss (runs/views.rst).
+
+No port arc of either mode passes through a macro, so the models' arcs and clock tree paths do not rest on the SRAMs' typical views.
+Their minimum period does, since it is taken over the internal paths, those through the macros included.
 
 Estimates
 =========
@@ -321,7 +353,7 @@ The SRAMs have a typical view only, which serves at both corners.
 The figures that rest on it are estimates:
 
 - the slack of every path that touches a macro, whose SRAM arcs carry a derate of 10% in place of 5%,
-- the arcs of the timing models that pass through a macro,
+- the minimum period of the timing models, which includes the paths through the macros,
 - the power and the static IR drop, which also assume 5 mW for each macro,
 - the half-cycle read and transport slacks of the Bodensee-ACQ specification, section Transport.
 
@@ -447,7 +479,7 @@ On revision A the number 0x0A is unused and reads 0, and ``CAND_STATUS`` reads 0
 Software must therefore read ``REVISION`` before it relies on ``NEW``, because on revision A the procedure above would accept every list.
 
 Revision B is made on each product's late-kit layout by a metal-only ECO, so a chip moves from revision A to revision B without a change of base layers: the cells, fill cells, pins and outline are those of the ``eco`` layout, and only met1 to met4 and their vias differ.
-``make revb revb-views`` writes revision B's layout to ``build/revb/layout`` and its views (GDS, LEF, Liberty and SPEF for ss and ff at the late kit's rules, netlist and SDC) to ``build/revb/layout/views``, and ``make acq4-revb acq4-revb-views`` the derivative's to ``build/bodensee_acq4/revb/layout``.
+``make revb revb-views`` writes revision B's layout to ``build/revb/layout`` and its views (GDS, LEF, Liberty of func and shift and SPEF for ss and ff at the late kit's rules, netlist and SDC) to ``build/revb/layout/views``, and ``make acq4-revb acq4-revb-views`` the derivative's to ``build/bodensee_acq4/revb/layout``.
 The views keep the names and folders of the other variants' views, so the chip tells the revision by folder.
 The interface of the views is that of the ``eco`` variant, and revision B's new paths all start and end inside the block.
 
