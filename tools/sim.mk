@@ -65,6 +65,13 @@ bench-four-state: $(BENCH_DIR)/bench.f
 	done; \
 	exit $$failed
 
+# four-state runs of revision B's patched copy, with the runs of its design file
+revb-bench-four-state: revb-src
+	$(MAKE) --no-print-directory bench-four-state BENCH_DIR=$(REVB_DIR)/four_state \
+		RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_DESIGN))" \
+		BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(REVB_DESIGN))" \
+		BENCH_RUNS="$$(python3 -c 'import json, sys; print(" ".join(run.removeprefix("+test=") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(REVB_DESIGN))"
+
 xcheck: $(BENCH_DIR)/xcheck.f
 	poppy sim -f $< --top xcheck_tb --seed $(BENCH_SEED) > $(BENCH_DIR)/xcheck.log 2>&1 || { grep -v warning $(BENCH_DIR)/xcheck.log | tail; exit 1; }
 	grep 'XCHECK PASS' $(BENCH_DIR)/xcheck.log
@@ -120,4 +127,4 @@ port-check-test: $(BENCH_DIR)/bench.f
 	$(call port_mutant,always_open,s/(p0_active | p0_last_q)/(1'b1)/,registers,$(PORT_EXTRA),$(PORT_STOPPED))
 	@echo 'PORT CHECK TEST PASS'
 
-.PHONY: bench bench-four-state xcheck xcheck-selftest port-check-test
+.PHONY: bench bench-four-state revb-bench-four-state xcheck xcheck-selftest port-check-test
