@@ -203,6 +203,10 @@ Bad inputs
 ==========
 
 Each test target passes only when its check fails on the bad input, and each was run and seen to fail there.
+The outcomes are those of each target's last run.
+``check-floorplan-test`` was run again on the checker of release 1.4, which judges 117 items of the bad floorplan.
+``power-test`` as a whole last ran before the power build took a clock loop of its own (Power in the workload, release 1.1, Power report of release 1.3).
+With that build its failing case was run by hand and stopped the workload at 1 us with 137 errors, but the target itself was not run again.
 
 .. table:: Bad inputs
 
@@ -218,7 +222,7 @@ Each test target passes only when its check fails on the bad input, and each was
                                 ``on_target.def`` (46.00%), which must pass                        second passes
    ``banned-check-test``        ``tests/cases/banned/hold_repair.rpt``, in which the clock tree    fails
                                 stage adds 1,704 banned delay cells
-   ``check-floorplan-test``     ``tests/cases/floorplan/bad_place.def`` with ``bad_config.mk``,    51 misses, fails
+   ``check-floorplan-test``     ``tests/cases/floorplan/bad_place.def`` with ``bad_config.mk``,    52 misses, fails
                                 a 5-lane floorplan at 1.56:1 with bank 0 and the ring mirrored,
                                 the ring too far east and into the south row's halo, a 50.2 um
                                 channel, pins on wrong edges or sides of the ring, a plain
@@ -327,4 +331,4 @@ The target stops with an error, and writes no report, on any of these:
 - a power line that cannot be read, or cells whose power does not add up to the timer's total.
 
 ``make power-test`` runs the target on a netlist whose ``handoff_valid`` register loads 1 on every edge from a tie cell (``tests/cases/power/valid_stuck_high.tcl``, applied when the netlist is written), and passes only when the workload simulation fails and no report is written.
-The testbench stops at its thirtieth error, a few cycles after reset, so the test takes about as long as the Verilator build.
+The testbench checks its error count once a microsecond and stops once it has 30 errors, so the run ends at 1 us, and the test takes about as long as the Verilator build.

@@ -353,7 +353,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
    * - sign-off acq4 c1 eco
      - 2d647d2
      - sign-off (record)
-     - +0.641
+     - +0.684
      - 0
      - +0.105
      - 0
@@ -531,7 +531,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      - spares.rst: tree 571 buffers against 489, routed insertion 4.016 ns; derivative keeps s8
    * - release runs 1.4
-     - 6b2a2ce
+     - 6b2a2ce (derivative base from 0e5163f)
      - sign-off (release)
      -
      -
@@ -540,3 +540,13 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      -
      - release.rst: all six levels PASS
+   * - views of release 1.4
+     - 3cb165f
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - views.rst: 24 model comparisons pass; release 1.4's models missed on the scan arcs, the clock insertion and the resets

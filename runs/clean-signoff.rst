@@ -40,4 +40,4 @@ A fresh clone of e7733dd, which holds the ECO's row, gave SIGNOFF PASS for the c
             fail listed: 2 figures are not in runs/signoff.csv (--record writes them): changed_cells_pct, moved_cells
 
 The ``--record`` run of the ECO had been limited to the checks that give the main figures and left out ``frozen``, which gives the two goal figures.
-That row stands in signoff/pending until a ``--record`` run with ``frozen`` and ``goals`` writes them.
+That row stood in signoff/pending until the whole ``--record`` run of the ECO of run ``outline-1`` wrote both figures (commit 91222eb, release 1.0), which also emptied signoff/pending.

@@ -178,7 +178,7 @@ The swaps added 2.6 mW, and the ECO stays at 103.7 mW against the goal of 110 mW
 Four-lane derivative, release 1.3
 =================================
 
-The ECO ran unchanged (``make acq4-eco``) on the closed layout of the derivative's run c1 (runs/four-lanes.rst), which keeps +0.773 ns of setup at ss in func by sign-off.
+The ECO ran unchanged (``make acq4-eco``) on the closed layout of the derivative's run c1 (Four-lane derivative bodensee_acq4, release 1.3, Closure), which keeps +0.773 ns of setup at ss in func by sign-off.
 It swapped the 2,745 banned instances to drive 2 in one round (1,259 ``a22oi_1``, 1,243 ``o22ai_1``, 88 ``a211oi_1``, 78 ``a31oi_1``, 62 ``o211ai_1``, 15 ``o31ai_1``) and added no cell.
 Global routing found 34 antenna violations on the rerouted nets, which the repair cleared before detailed routing.
 

@@ -28,7 +28,8 @@ Resizing to 46%
 ===============
 
 The first sign-off run judged a core of 2,680 x 1,814 um at 43.5% utilization.
-The core now keeps 46% once the SRAM rows set its width, so it shrank to 2,680 x 1,719 um (run K).
+The core was then made to keep 46% once the SRAM rows set its width, so it shrank to 2,680 x 1,719 um (run K).
+From run ``outline-1`` the outline is set by utilization and aspect ratio alone (Closure at the 1.4:1 outline).
 Run K's setup repair then ended at -0.89 ns (TNS -70.3 ns), with every failing path running from ``scan_en`` into the 83 scan flip-flops of the ``reg_clk`` domain.
 The layout constraint times ``scan_en`` on ``clk``, so those paths were held to the 12.5 ns crossing bound through the ``scan_en`` buffer tree.
 ``scan_en`` is constant in both sign-off modes, and both clocks run at 40 ns in shift, so the layout constraint no longer holds them to that bound.

@@ -4,7 +4,7 @@ Four-lane derivative ``bodensee_acq4``, release 1.3
 
 Release 1.3 builds the four-lane derivative from the five-lane block's RTL, with eight SRAM macros, an outline of its own and release 1.2's synthesis settings, and closes it at 90 MHz.
 Its lane count comes from ``rtl/acq_lanes_4.sv`` in ``bodensee_acq4.json``, and its layout settings are ``flow/bodensee_acq4.mk`` over the shared ``flow/config.mk``.
-Endpoint figures come from ``make endpoints`` (worst slack at ss in func by class, and the count of ends under 2 ns), the tree from the clock report, and power from the sign-off power check, as in runs/speed.rst.
+Endpoint figures come from ``make endpoints`` (worst slack at ss in func by class, and the count of ends under 2 ns), the tree from the clock report, and power from the sign-off power check, as in the record of the 90 MHz speed grade (Speed grade 90 MHz, release 1.2).
 Flow figures are the flow's own timing, and sign-off figures are named as such.
 
 .. table:: Runs of this record
@@ -167,8 +167,9 @@ Every figure through a macro rests on the SRAMs' typical-only models and is an e
 Power
 =====
 
-Power comes from the sign-off power check of each routed candidate, since the project's power report does not run (review row D4); c1 is the only routed candidate.
-The classes count repair, hold and port buffers by the repair's instance names (``rebuffer``, ``hold``, ``input``, ``output``, ``max_cap``), so release 1.2's b4 reads 8.73 mW there and 11.17 mW of other logic, against 8.46 and 11.44 in runs/speed.rst, with the same sum.
+Power comes from the sign-off power check of each routed candidate, since the project's power report did not run at release 1.3 (review row D4), and c1 is the only routed candidate.
+The report runs again from release 1.4 (Power in the workload, release 1.1, Power report of release 1.3), but it was not run on the derivative.
+The classes count repair, hold and port buffers by the repair's instance names (``rebuffer``, ``hold``, ``input``, ``output``, ``max_cap``), so release 1.2's b4 reads 8.73 mW there and 11.17 mW of other logic, against 8.46 and 11.44 in the speed-grade record (Speed grade 90 MHz, release 1.2, Power), with the same sum.
 
 .. table:: Power by class in the workload at 90 MHz, mW (sign-off power check)
 

@@ -155,7 +155,7 @@ Sign-off
 Each cell gives setup and hold.
 The IR drop is 0.29% on each rail (5.27 mV on VDD) at 123 mW in the workload, the die area 4,702,510 um2 against the goal of 4,710,000, and coverage 99.8% of lines and 99.6% of branches.
 The power, the IR drop and every path through a macro rest on the SRAMs' typical-only models and are estimates.
-Sign-off's setup at ss in func (+0.937 ns) is 0.14 ns better than the flow's own extracted figure (+0.799 ns), which leaves the late kit's 0.19 ns and the ECO's swaps room (runs/eco.rst).
+Sign-off's setup at ss in func (+0.937 ns) is 0.14 ns better than the flow's own extracted figure (+0.799 ns), which leaves the late kit's 0.19 ns and the ECO's swaps room (ECO to the late kit release, Results).
 
 The first attempt closed, so no second arrangement was tried.
 The earlier run against the 1.56:1 outline (run L, records ``five-lanes`` and ``signoff-first``) stays in the run table.

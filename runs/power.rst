@@ -112,7 +112,7 @@ Clock tree
 The tree of power-2 uses ``clkbuf_16`` only above the leaves, hangs at most 8 sinks within 120 um on each ``clkbuf_4`` or ``clkbuf_8`` leaf, and estimates clock wires on met3 and met4.
 It places each SRAM port gate beside its clock pin (review row P3).
 It did not save power against the tree of release 1.0 on the same gates: the clock buffers draw 9.37 mW in power-2 against 9.36 mW in power-1, because the smaller leaves need 1,214 buffers where power-1 had 483.
-Its insertion delay grew by 0.66 ns at ss and 0.20 ns at ff over release 1.0, which is published as an integration change (review row P4, doc/integration.rst).
+Its insertion delay grew by 0.66 ns at ss and 0.20 ns at ff over release 1.0, which is published as an integration change (review row P4, Bodensee-ACQ integration notes, Clocks).
 The tree builder reports that ``clk`` reaches a clock gate about 2 ns before its last register, so much of the depth balances the gated branches against the free ones.
 
 SRAM clock pins
@@ -276,7 +276,7 @@ Its traced build stopped with Verilator's internal error ``V3Localize.cpp:210: A
 The tree dumped before that stage holds the loop's ``__Vm_traceActivity`` assignments in the scope beside its functions instead of inside one.
 An untraced build passes, and so does a traced one with ``-fno-gate`` or with the loop moved out of the fork.
 The power build now takes a copy of the testbench with that loop replaced by an empty block, and ``scripts/power_bench.sv`` drives ``clk`` from a loop of its own at the same period and opens the SAIF file.
-The cell models' local signals are left out of the trace, which halves the traced signals, and all of Verilator's optimizations stay on (tools/README.rst).
+The cell models' local signals are left out of the trace, which halves the traced signals, and all of Verilator's optimizations stay on (Tools, Power report).
 
 The report was run on the routed five-lane layout of run b4, which the base release run of release 1.3 signed off (``final.def`` with SHA-256 ``bd6a9f66``, kept in release 1.3's build folder)::
 
@@ -315,7 +315,7 @@ Failures seen
    ``--no-sched-zero-delay``              2 min       same error (passes on the RTL)
    tracing off for the testbench files    3.6 min     runs in 88 s, but traces 1,611 signals
    ``-fno-gate``                          6.0 min     workload not finished after 33 minutes
-   poppy ``verilate``                     17 s        workload not finished after 52 minutes
+   the simulator's compiled build         17 s        workload not finished after 52 minutes
    own clock loop, every signal traced    7.3 min     workload not finished after 30 minutes
    own clock loop, cell pins traced       5.1 min     workload 9.5 minutes, ``BENCH PASS``
    =====================================  ==========  ========================================

@@ -1,3 +1,7 @@
+########
+Releases
+########
+
 ===========
 Release 1.4
 ===========
@@ -5,6 +9,67 @@ Release 1.4
 Release 1.4 puts spare cells into both products and makes revision B on each product's late-kit database by a metal-only ECO (runs/spares.rst, runs/revb.rst).
 Release 1.4 is commit 28b1de3.
 Its layouts are run s11 for the five-lane block (commit 6b2a2ce) and run s8 for the derivative (commit b006aff, rebuilt byte for byte at every later commit up to 6b2a2ce), judged by the sign-off runs with ``--record`` listed in the README; signoff/pending is empty.
+
+Outcome
+=======
+
+Release 1.4 puts spare cell groups into the base layers of both products and makes the first change after the base layers are fixed: revision B, which adds the registers ``CAND_STATUS`` (0x09) and ``REVISION`` (0x0A) that the tracking-loop software asked for, made on each product's late-kit database by a metal-only ECO.
+Revision A, the function of releases 1.0 to 1.3, stays the frozen design: its RTL, bench and cases are unchanged, its synthesized netlists are byte-identical to release 1.3's, and revision B's RTL, model and bench changes are patches in ``eco/revb`` that make applies to a copy.
+Both products were placed, built, routed, judged by sign-off and moved to the late kit again with their spares, as new base layers of revision A at 90 MHz (runs/spares.rst).
+Revision B then rewires 34 spares of each product's cluster, proved equal to the patched RTL before routing, and routes the nets whose pins changed, with no cell added, removed, resized or moved (runs/revb.rst).
+
+``signoff run`` with ``--record`` gave SIGNOFF PASS for all six levels, the goals included.
+The derivative's ``bodensee_acq4-base``, ``bodensee_acq4-eco`` and ``bodensee_acq4-revb`` passed on its layout of run s8 (commit b006aff, rebuilt byte for byte at commits 908a371, d6944b2, 2cfd0f6 and 6b2a2ce), with +0.884, +0.667 and +0.667 ns of setup at ss in func and 92.81, 95.64 and 95.64 mW.
+The five-lane ``bodensee_acq-base``, ``bodensee_acq-eco`` and ``bodensee_acq-revb`` passed on its layout of run s11 (commit 6b2a2ce), with +0.790, +0.615 and +0.615 ns and 106.36, 109.59 and 109.59 mW.
+Run s11 is the five-lane block's second attempt with spares: in the first, run s9, the closed layout missed the electrical limits on one port net and the ECO the power goal by 0.15 mW, because the spares had taken the places of clock gates and pushed registers apart, and the tree had grown by 83 buffers and two levels; from s11 the spares leave the rows while the other cells are legalized and while the tree is built (runs/spares.rst).
+The figures of release 1.4 in the README come from runs s11 (five lanes) and s8 (four lanes) and their sign-off runs.
+All six ``signoff run --release`` runs passed, the lock, the frozen tables and the goals included, and a clean build of commit 6b2a2ce reproduced every netlist and DEF of the six levels byte for byte (Clean build, below).
+``make signoff`` in a clean clone of commit 68f7107 (the code of 6b2a2ce with the records of run s11) passed all six levels and every own check, exit 0 in 1 hour 55 minutes.
+Release 1.4 is commit 28b1de3, which adds these release records on top of 68f7107; the files that the build reads are those of 6b2a2ce, and later commits change records alone.
+
+Release 1.3 is commit 0cbb9bc: the four-lane derivative ``bodensee_acq4`` beside the five-lane block, from the same RTL, closed at 90 MHz with +0.773 ns of setup at ss in func, 92.16 mW at closure and 94.96 mW after the ECO, on a die of 4,170,595 um2.
+``make signoff`` from a clean checkout of it passed all four levels and every own check, and its four ``--release`` runs passed (Release 1.3, below).
+Release 1.2 is commit 8585a3b, the 90 MHz grade of release 1.1's RTL, with +0.985 ns of setup at ss in func at closure and 105.6 and 108.8 mW (runs/speed.rst).
+Release 1.1 is commit aea733b, which brought the power in the workload from 123 mW to 101.1 mW (runs/power.rst); its base variant's ``--release`` run was not completed.
+Release 1.0 is commit 91222eb, closed at 80 MHz and moved to the late kit.
+The columns of releases 1.0 to 1.3 are kept below, and the README gives the RTL freeze.
+
+Closed
+------
+
+``signoff run`` gives SIGNOFF PASS for all six levels of release 1.4: each product's closed layout at 90 MHz (``bodensee_acq-base``, ``bodensee_acq4-base``), its late-kit ECO with ``frozen`` and the goals (``-eco``), and revision B (``-revb``) with the patched bench, coverage, mutants and equivalence on revision B, ``frozen`` from the ``eco`` database and its goals of 0 cells added, removed, resized and moved.
+signoff/pending is empty.
+Every sign-off run recorded its figures in runs/signoff.csv.
+``signoff run --release`` passed on all six levels, the lock and the goals included, and a clean build of commit 6b2a2ce reproduced the netlists and DEFs of all six levels byte for byte (Clean build, below).
+The five-lane ECO draws 109.59 mW against its goal of at most 110 mW, after 110.15 mW in the first attempt with spares (run s9).
+The project's own checks pass on the databases that each applies to: scan shift through all eight chains with the spare flip-flops in them (0 mismatches), handoff latency 8 cycles on the RTL and each netlist (the patched RTL for revision B), the four-state X check, the floorplan and scan check and the banned-cell count on all six, and starting utilization on the two closed layouts.
+On revision B every path through the patch keeps +6.269 ns (five lanes) and +6.199 ns (four lanes) of setup at ss, and neither ``revb`` level loses more than 50 ps of setup against its ``eco`` level (``make revb-compare``).
+Before anything was routed, both placements with spares passed the sign-off command's early, equivalence and structure checks and the scan shift simulation, revision B's rewired netlists were proved equal to the patched RTL, and every patch net kept within its driver's capacitance limit and 1.5 ns of slew at ss with the late kit's wire capacitance.
+The patched bench adds the runs ``revision`` and ``cand_status`` to the released eight, with the scan-mode test that kills the code memory's ``~scan_mode`` survivor, and passes at both lane counts; the released bench passes unchanged on revision A.
+``make power`` runs again (15 minutes at three threads) and gave 106.12 mW on release 1.2's run b4, 0.5% above sign-off's 105.62 mW (runs/power.rst).
+
+Open and weak
+-------------
+
+The five-lane ECO's power margin is thin: 109.59 mW against 110 mW, on the SRAMs' typical-only models and the 5 mW assumed for each macro.
+The trees miss targets: the derivative's insertion is 3.831 ns at the tree stage and 3.781 ns routed against 3.7 ns, and the five-lane block's routed skew 0.340 ns against 0.25 ns (0.254 ns at the tree stage), below release 1.2's routed 0.478 ns.
+The five-lane steps that take the spares out of the rows while the cells are legalized and the tree is built (run s11) gave the derivative a larger tree when tried (571 buffers against 489, 4.016 ns of routed insertion), so the derivative keeps run s8's layout; the tree builder's result follows small placement changes, and the five-lane gain is one measured outcome, not a general cure (Spare cells in both products, release 1.4).
+The five-lane closure keeps +0.790 ns of setup at ss in func by sign-off, on the ``handoff_rearm`` input, whose hold buffers take about 0.63 ns at ss; the flow's own timing read 0.613 ns there, 13 ps over the 0.6 ns that closure must keep.
+The derivative's hold slack at closure is +0.002 ns by sign-off, after the 50 ps hold uncertainty, on ``handoff_rearm`` into ``u_handoff.rearm_q1`` at ff in both modes; its late-kit database holds +0.097 ns (Spare cells in both products, release 1.4, Worst hold at closure).
+The derivative has 44 spare flip-flops against the aim of about 50, as its cluster's three groups at the register port hold gates alone.
+The ECOs change 9.35% (derivative) and 9.48% (five lanes) of the instances, close under the 10% cap, because high-effort synthesis uses many of the cells that the late kit bans.
+The draw of mutants leaves five survivors on revision B and six on revision A, whose released bench has no scan-mode test: the register port's core-reset synchronizer stuck at 1, the ring's port-0 select register without its reset, a term of fill's output level, ``code_select`` without its reset and capture's ``position[0]`` stuck at 1 in the ring's write select, and on revision A the code memory's ``~scan_mode`` (Testbench, Surviving mutants, gives the reasons).
+At four lanes the patched bench's ten runs took about 40 s together on a loaded machine, the sign-off command's guide for the bench.
+The power, the IR drop and every path through a macro rest on the SRAMs' typical-only models and are estimates.
+The hand-off timing models read up to 30 ps late at ss on the sample, register and scan inputs with the longest wires from the pin, which makes hold at those inputs up to 27 ps optimistic, and the shift models' reset arcs are up to 57 ps pessimistic (Hand-off timing models against the flat timing, What stays).
+The base variant's ``--release`` run of release 1.1 was not completed.
+
+Building revision B
+-------------------
+
+Revision A is the frozen design: ``make gds eco`` builds its closed layout and its late-kit ECO.
+Revision B is built from it: ``make revb-src`` copies the frozen RTL, bench, model and cases to ``build/revb/src`` and applies the patches of ``eco/revb`` with a design file of its own (``build/revb/design.json``), ``make revb-synth`` synthesizes the patched RTL, and ``make revb revb-views`` maps revision B onto the spares of the ECO's database, proves it, routes it and writes its views in ``build/revb/layout``.
+The derivative's are ``make acq4-revb-src``, ``acq4-revb`` and ``acq4-revb-views``, in ``build/bodensee_acq4/revb``.
 
 Clean build
 ===========
@@ -19,7 +84,7 @@ All six levels gave SIGNOFF PASS (the lock not applicable, as the clone has no l
 Release runs
 ============
 
-``signoff run --release`` was run for each level of each product in the working checkout at commit 6b2a2ce, where the locked limits lie beside it, on the layouts above, one at a time for each product with the other product's run and other work beside it.
+``signoff run --release`` was run for each level of each product in the working checkout at commit 6b2a2ce (the derivative's base run from 0e5163f, as below), where the locked limits lie beside it, on the layouts above, one at a time for each product with the other product's run and other work beside it.
 
 ::
 
@@ -73,7 +138,16 @@ All six release runs of release 1.4 passed, the lock, the frozen tables and the 
 CI
 ==
 
-``.ci/run`` in a fresh clone of commit 6b2a2ce with an empty ``HOME`` passed all 16 steps in 11 minutes 19 seconds, with three sign-off runs beside it on the same machine.
+``.ci/run`` in a fresh clone of commit 6b2a2ce with an empty ``HOME`` passed all 16 steps in 11 minutes 19 seconds, with three sign-off runs beside it on the same machine (five-lane function with coverage and mutants 272 s, revision B's 261 s, the five-lane flow 218 s and the derivative's 187 s, each chain beside the other).
+A clone of commit ab05ca3 took 9 minutes 48 seconds with one sign-off run beside it.
+
+Hand-off views after the release
+================================
+
+The commits after 28b1de3 change no RTL, layout or limit.
+From commit 3cb165f each level's views hold a timing model for func and one for shift, with their clock tree paths at the port registers and the resets' arcs without the synchronizers' clock latency, and ``make signoff`` compares each with the flat timing of its database (Hand-off timing models against the flat timing).
+The layouts, the sign-off figures and runs/signoff.csv stay those of release 1.4.
+``make revb-bench-four-state`` and ``make acq4-revb-bench-four-state`` ran revision B's ten bench runs with four-state values, and all passed at both lane counts (Testbench, Revision B).
 
 ===========
 Release 1.3

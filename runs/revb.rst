@@ -2,7 +2,7 @@
 Revision B by a metal-only ECO, release 1.4
 =========================================================
 
-Revision B (``CAND_STATUS`` and ``REVISION``, the specification's Revision B) is made on each product's late-kit database, the ``eco`` variant of run s11 (five lanes) and run s8 (four lanes) in runs/spares.rst, by ``make revb`` and ``make acq4-revb``.
+Revision B (``CAND_STATUS`` and ``REVISION``, the specification's Revision B) is made on each product's late-kit database, the ``eco`` variant of run s11 (five lanes) and run s8 (four lanes) of the spares record (Spare cells in both products, release 1.4), by ``make revb`` and ``make acq4-revb``.
 The five-lane figures below are run s11's; its earlier revision B on run s9, which passed all but the power goal of its ``eco`` level, is summed up under Sign-off.
 No cell is added, removed, resized or moved: the patch rewires spare cells of the cluster and routes the nets whose pins changed.
 
@@ -173,7 +173,7 @@ Its ``[frozen]`` table starts from the ``eco`` database and keeps ports, pins, p
    ====================================  =========================  =========================
    verdict                               PASS, 30 passed            PASS, 30 passed
    setup at ss in func                   +0.615 ns (eco +0.615 ns)  +0.667 ns (eco +0.667 ns)
-   setup at ss in shift                  +2.176 ns                  +2.137 ns
+   setup / recovery at ss in shift       +2.176 / +1.295 ns         +2.325 / +2.137 ns
    hold                                  +0.094 ns                  +0.097 ns
    power in the workload                 109.59 mW (goal 110)       95.64 mW (goal 100)
    cells added, removed, resized, moved  0, 0, 0, 0                 0, 0, 0, 0
@@ -186,6 +186,7 @@ Its ``[frozen]`` table starts from the ``eco`` database and keeps ports, pins, p
 ``make revb-compare`` holds each ``revb`` level to its floors: every path through the patch keeps at least 1.0 ns of setup at ss, and its worst setup at ss in func loses at most 50 ps against the ``eco`` level's (both products lose 0 ps).
 The sign-off counts of rerouted nets are three and one more than the route's own counts (59 and 60), which compare wire lengths and segment counts only.
 The five-lane sign-off runs are commit 6b2a2ce's, the derivative's commit d6944b2's on the same layouts as now, all with ``--record``.
+In shift the recovery check of ``rst_n`` binds before setup on both products, and the derivative's shift figures come from its ``--release`` run on the same layout (Release 1.4, Release runs).
 
 On run s9, the five-lane block's first attempt with spares, the ``revb`` level failed only its power goal, at the 110.15 mW of the ``eco`` level it was built on, with +0.581 ns at ss in func (0 ps lost), 63 nets rerouted, the patch's worst path at +6.244 ns and the patch adding 0.002 mW; its first run was stopped by the machine's out-of-memory killer with four sign-off runs side by side.
 The first ``revb`` runs of both products, on run s8's layouts, failed their gate simulation: the new scan-mode test changed ``scan_mode`` on the falling edge, where the bench's checks sample ``scan_out``, and the stitched netlist showed a chain's value for that instant.

@@ -177,7 +177,7 @@ The routing hook now routes such nets again on met1 and met2 (commit 295683b), a
    ====================  =======================  =======================  ============================  ============================  ======================  =====================
    verdict               PASS, 29 passed          PASS, 30 passed          FAIL (electrical), 28 passed  FAIL (power goal), 29 passed  PASS, 29 passed         PASS, 30 passed
    setup at ss in func   +0.790 ns                +0.615 ns                +0.857 ns                     +0.581 ns                     +0.884 ns               +0.667 ns
-   setup at ss in shift  +2.413 ns                +2.182 ns                +1.268 ns                     +0.887 ns                     +2.468 ns               +2.139 ns
+   setup at ss in shift  +1.669 ns                +1.317 ns                +1.268 ns                     +0.887 ns                     +2.468 ns               +2.139 ns
    hold                  +0.105 ns                +0.095 ns                +0.104 ns                     +0.107 ns                     +0.002 ns               +0.097 ns
    placed cells          35,206                   35,208                   35,695                        35,696                        29,364                  29,366
    IR drop               0.27%                    0.28%                    0.27%                         0.28%                         0.26%                   0.26%
@@ -185,6 +185,7 @@ The routing hook now routes such nets again on met1 and met2 (commit 295683b), a
 
 The five-lane closed layout of run s9 failed the electrical check on one net: ``input172``, the port buffer of ``reg_wdata[25]``, drove 82.29 fF against its 81.49 fF limit and 1.518 ns against 1.5 ns at ss once extracted, where the flow's estimate met both.
 From s10 repair keeps 10% inside the capacitance and slew limits on the five-lane block (``CAP_MARGIN`` and ``SLEW_MARGIN``); in s11 that net carries 68.5 fF by the flow's extraction, and the closed layout passes the electrical check.
+The shift figures are sign-off's setup figure, which includes the recovery checks of the resets through the synchronizer bypass, and these bind on the five-lane block (its pure setup checks keep +2.413 and +2.182 ns).
 The derivative's hold at closure is +0.002 ns, on top of the 50 ps hold uncertainty, and +0.097 ns after the ECO.
 The sign-off runs of s11 are commit 6b2a2ce's, with ``--record`` (runs/signoff.csv).
 

@@ -10,7 +10,8 @@ The endpoint figures come from ``make endpoints`` (scripts/endpoint_report.tcl):
 At placement the clocks are ideal and wires are estimated, at the tree stage the clocks are propagated, and routed figures use the flow's extraction with the kit's max rules.
 They are the flow's own timing, not sign-off's.
 Power comes from the sign-off power check (``--only power``, the workload run at 11.111 ns on the routed netlist, tt_025C_1v80, 5 mW assumed per macro).
-The power report at placement (``make power``) could not be used for these decisions: its Verilator build stops with an internal error at the testbench's clock loop whenever the design is traced, and the build that passes (``-O0 -finline``) took 30 to 70 minutes and ran the workload for over 50 CPU minutes without finishing (tools/README.rst).
+The power report at placement (``make power``) could not be used for these decisions: its Verilator build stops with an internal error at the testbench's clock loop whenever the design is traced, and the build that passes (``-O0 -finline``) took 30 to 70 minutes and ran the workload for over 50 CPU minutes without finishing (Tools, Power report).
+The report runs again from release 1.4, with a clock loop of its own (Power in the workload, release 1.1, Power report of release 1.3).
 
 Runs
 ====
