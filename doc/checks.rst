@@ -30,7 +30,7 @@ The make targets are kept in the make include under ``tools/``.
 ``make checks-eco`` runs the scan shift simulation, the handoff latency and the X check on the ECO's netlist, the floorplan and scan check on the ECO's DEF, and requires the ECO's count of banned instances to be 0.
 The starting utilization is not checked again there, because it is a figure of the floorplan, which the ECO keeps with the outline and every macro (sign-off's ``frozen`` check).
 ``make checks-revb`` runs the same checks on revision B's database, with the patched RTL for the latency check, and ``make revb-compare`` then holds revision B to its own floors: every path through the patch keeps at least 1.0 ns of setup at ss, and the worst setup at ss in func loses at most 50 ps against the ``eco`` level's sign-off figure.
-``make signoff`` runs the checks of all three databases of both products.
+``make signoff`` runs the checks of all three databases of both products, and the comparison of their timing models with the flat timing (Timing models against the flat timing).
 
 Revision B
 ==========
@@ -199,6 +199,20 @@ The assertions count no edges, so a run in which no port is selected is not told
 ``make port-check-test`` runs the unchanged RTL in the four-state simulator (``workload``, ``reset_core`` and ``registers``), and then copies of it with one change each.
 Every copy must fail with the expected message and without the other rule's message.
 
+Timing models against the flat timing
+=====================================
+
+``make views-compare`` holds each hand-off timing model to the flat timing of its database, for func and shift at ss and ff, and ``eco-views-compare`` and ``revb-views-compare`` do the same for the other two levels.
+``make signoff`` runs all three for both products.
+The model is read as a cell in a wrapper with the block's ports, and the routed database as it is with the view's SPEF.
+Both take the final SDC's port budgets with the clock at the clock port, the mode's case analysis, the port drivers and loads of func and the derates.
+For each port, clock, check (setup and hold at an input, latest and earliest arrival at an output) and edge of the data, the worst slack of the model is compared with that of the flat timing.
+The model's clock insertion is its clock pin's arrival plus the clock tree path at the pin's slew, derated as the constraints derate every delay, and it is compared with the flat tree's earliest and latest arrival at the registers that the ports reach.
+
+A port group (sample, handoff, register port, resets, scan, and the insertion of each clock) fails when its largest difference leaves 20 ps either way, outside the range that ``flow/views_compare.toml`` allows it with a written reason.
+An arc that stands on one side only fails, and so does a group that the mode times and that has no arc.
+A missing table or model, an unread line or a model without clock tree paths fails the comparison as well.
+
 Bad inputs
 ==========
 
@@ -230,6 +244,11 @@ With that build its failing case was run by hand and stopped the workload at 1 u
    ``floorplan-fit-test``       ``tests/cases/floorplan/six_lanes.v``, the SRAMs of 6 lanes and    FLW-0910, the south row
                                 a few cells, through the flow's floorplan hook at the flow's       needs 2,883.7 um of a
                                 settings                                                           2,467.8 um core
+   ``views-compare-test``       the five-lane base level's func model at ss with every value of    100.6 and 100.9 ps on
+                                ``handoff_rearm``'s setup arc moved by -100 ps                     ``handoff_rearm``, fails
+   ``views-compare-cases``      ``tests/cases/views``: a model table 100 ps optimistic on one      both fail, the matching
+                                arc, and one without the arcs of ``reg_ack``, beside the           tables pass
+                                matching tables
    ``acq4-arrangement-test``    the derivative placed with ``SRAM_ARRANGEMENT=ring_north`` on      12 misses, fails
                                 the command line (the ring heading the north row), judged by
                                 the derivative's own settings
