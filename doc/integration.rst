@@ -348,7 +348,7 @@ The other registers, the spare flip-flops and the SRAMs do not enter them, and t
 The models agree with the block's flat timing when the chip times them with sign-off's derates of 0.95 early and 1.05 late.
 Their clock-to-output arcs and clock tree paths are nominal and take the chip's derates, and their setup and hold arcs already hold the block's.
 ``make views-compare`` compares each model with the flat timing of its database (Hand-off timing models against the flat timing).
-In func the largest differences are 7 ps on the handoff port and 3 ps on the clock insertion, and 30 ps at ss on the sample and register inputs with the longest wires from the pin (``sample_first`` and ``reg_addr[0]`` on the five-lane block, 12 ps at ff).
+In func the largest differences are 7.2 ps on the handoff port and 3.5 ps on the clock insertion, and 30 ps at ss on the sample and register inputs with the longest wires from the pin (``sample_first`` and ``reg_addr[0]`` on the five-lane block, 12 ps at ff).
 These read late in the model because a Liberty pin holds the port wire as a lumped capacitance.
 Setup is then pessimistic and hold optimistic, so the chip must keep 30 ps of hold margin at ss on these inputs, or time them on the netlist view with its SPEF.
 

@@ -550,3 +550,13 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      -
      - views.rst: 24 model comparisons pass; release 1.4's models missed on the scan arcs, the clock insertion and the resets
+   * - clean make signoff
+     - a3cf048
+     - sign-off (clean clone)
+     - +0.790
+     - 0
+     - +0.105
+     - 0
+     -
+     -
+     - release.rst: six levels PASS, own checks and 24 model comparisons pass, exit 0 in 1 h 58 min

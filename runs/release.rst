@@ -149,6 +149,12 @@ From commit 3cb165f each level's views hold a timing model for func and one for 
 The layouts, the sign-off figures and runs/signoff.csv stay those of release 1.4.
 ``make revb-bench-four-state`` and ``make acq4-revb-bench-four-state`` ran revision B's ten bench runs with four-state values, and all passed at both lane counts (Testbench, Revision B).
 
+``make signoff`` in a fresh clone of commit a3cf048 with ``build`` linked to an empty folder exited 0 after 1 hour 58 minutes, with CI's run beside it for 18 minutes.
+It rebuilt both products, and all six levels gave SIGNOFF PASS (the lock not applicable in a clone), every own check passed, ``revb-compare`` held both products (0 ps lost, patch paths at +6.269 and +6.199 ns), all 24 comparisons of the models with the flat timing passed, and ``views-compare-test`` failed the model made 100 ps short on each product, as it must (100.6 and 100.3 ps).
+The 36 Liberty and SPEF files of its six view sets are byte-identical to those of the working checkout that the comparison record reports (Hand-off timing models against the flat timing).
+
+``.ci/run`` in a fresh clone of commit 64908bc with an empty ``HOME`` passed all 17 steps in 17 minutes 35 seconds, beside that ``make signoff``.
+
 ===========
 Release 1.3
 ===========
