@@ -261,8 +261,11 @@ if {$slew_bound ne ""} {
 # buffer beside the group, its input wire on the leaf slowed the five-lane handoff registers' clock
 # to 355 ps, or on the leaf's own input net added 0.2 ns of skew to the subtrees below it. A
 # clkbuf_4 left the far spares at 176 ps, so the buffer is a clkbuf_8.
-# A leaf feeds at most SPARE_LEAF_SHARE group buffers (0 for no bound); a further group near it
-# takes the last of them as its source, so that the leaf's registers see no more load.
+# A leaf feeds at most SPARE_LEAF_SHARE group buffers (0 for no bound); a further group takes as its
+# source the nearest of them within SPARE_LEAF_REACH of its own buffer, so that the leaf's registers
+# see no more load. With none that near it takes the leaf after all: a leaf of a clock gate can span
+# the die, and in the five-lane layout of run s12 a group buffer fed from another 860 um away left
+# 266 ps of clock slew at tt.
 set block [ord::get_db_block]
 set leaf_feeds {}
 foreach {group flops} $far_groups {
@@ -274,17 +277,24 @@ foreach {group flops} $far_groups {
     lassign [centre $best] sink_x sink_y
     set feed [[$best findITerm CLK] getNet]
     set fed [expr {[dict exists $leaf_feeds $feed] ? [llength [dict get $leaf_feeds $feed]] : 0}]
+    set source $feed
     if {$::env(SPARE_LEAF_SHARE) > 0 && $fed >= $::env(SPARE_LEAF_SHARE)} {
-        set source [lindex [dict get $leaf_feeds $feed] end]
-    } else {
-        set source $feed
+        set source_distance [dbu $::env(SPARE_LEAF_REACH)]
+        foreach shared [dict get $leaf_feeds $feed] {
+            lassign $shared shared_net shared_x shared_y
+            set distance [expr {abs($shared_x - $sink_x) + abs($shared_y - $sink_y)}]
+            if {$distance <= $source_distance} {
+                set source $shared_net
+                set source_distance $distance
+            }
+        }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${group}_clock]
     $buffer setLocation $sink_x $sink_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
     set net [odb::dbNet_create $block ${group}_clk]
-    dict lappend leaf_feeds $feed $net
+    dict lappend leaf_feeds $feed [list $net $sink_x $sink_y]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach flop $flops {
