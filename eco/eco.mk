@@ -36,11 +36,12 @@ $(ECO_DIR)/banned.rpt: $(ECO_DIR)/eco.def
 	$(NONE_BANNED) $@.new
 	mv $@.new $@
 
-# the closed layout, which holds banned cells, must fail that check
-eco-banned-test: $(ECO_DIR)/eco.def
-	@python3 flow/count_banned.py $(ECO_START)/final.def --banned $(LATE_KIT_DIR)/banned.txt -o $(ECO_DIR)/banned_test.rpt > /dev/null
-	@! $(NONE_BANNED) $(ECO_DIR)/banned_test.rpt || { echo "eco-banned-test: the closed layout passes"; exit 1; }
-	@echo "eco-banned-test: the closed layout fails, as it must: $$(grep '^late_kit_banned' $(ECO_DIR)/banned_test.rpt)"
+# a netlist that holds banned cells must fail that check
+eco-banned-test: $(LATE_KIT_FILES)
+	@mkdir -p $(ECO_DIR)
+	@python3 flow/count_banned.py tests/cases/banned/netlist_with_banned.v --banned $(LATE_KIT_DIR)/banned.txt -o $(ECO_DIR)/banned_test.rpt > /dev/null
+	@! $(NONE_BANNED) $(ECO_DIR)/banned_test.rpt || { echo "eco-banned-test: the netlist with banned cells passes"; exit 1; }
+	@echo "eco-banned-test: the netlist with banned cells fails, as it must: $$(grep '^late_kit_banned' $(ECO_DIR)/banned_test.rpt)"
 
 # GDS merged with the SRAMs and fill as at closure, by the flow's own merge in a variant of its own
 $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/eco.def $(KIT_LYT)

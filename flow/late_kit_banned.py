@@ -56,7 +56,8 @@ def banned_cells(text):
     inverting = {}
     for name, body in library.items():
         short = name.split("__", 1)[1]
-        if re.fullmatch(r"[ao]\d+(oi|ai)_\d+", short) and len(input_pins(body)) == 4:
+        # the family name may hold inverted-input letters between its digits (a2bb2oi, o2bb2ai)
+        if re.fullmatch(r"[ao][0-9b]+(oi|ai)_\d+", short) and len(input_pins(body)) == 4:
             inverting.setdefault(family(name), []).append(name)
     for members in inverting.values():
         smallest = min(members, key=drive)
