@@ -2,7 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 include tools/tools.mk
 
-all: gds picture route-picture views run-summary transport eco revb revb-views
+all: gds picture route-picture views run-summary transport eco
 
 TOP = bodensee_acq
 
@@ -12,20 +12,27 @@ TOP = bodensee_acq
 # flow/config.mk and override it) and its build folder. 'make TARGET' builds the five-lane block,
 # 'make acq4-TARGET' (or PRODUCT=bodensee_acq4) the derivative. The kit's run-time views and the
 # late kit are shared.
+# The design files name the frozen sources of revision A. Both products are built from revision B:
+# a copy of those sources with the patches of eco/revb applied (eco/revb.mk), whose design file and
+# file list are made before anything else is read.
 PRODUCT ?= bodensee_acq
 SHARED_BUILD ?= build
 ifeq ($(PRODUCT),bodensee_acq)
-DESIGN_FILE = design.json
+FROZEN_DESIGN_FILE = design.json
 BUILD ?= $(SHARED_BUILD)
 else ifeq ($(PRODUCT),bodensee_acq4)
-DESIGN_FILE = bodensee_acq4.json
+FROZEN_DESIGN_FILE = bodensee_acq4.json
 BUILD ?= $(SHARED_BUILD)/bodensee_acq4
 else
 $(error PRODUCT is bodensee_acq or bodensee_acq4, not $(PRODUCT))
 endif
 FLOW_CONFIG = flow/$(PRODUCT).mk
 SIGNOFF_CONFIG = signoff/$(PRODUCT).toml
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+FROZEN_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FROZEN_DESIGN_FILE))
+DESIGN_FILE = $(BUILD)/revb/design.json
+
+include eco/revb.mk
+include $(REVB_DIR)/design.mk
 
 # The lane count is the product's file list's. LANES=N on the command line overrides it for a trial
 # build, which should then get build folders of its own (SYNTH_DIR, FLOW_DIR).
@@ -86,7 +93,7 @@ define content_stamp
 endef
 
 # synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl flow/late_kit_banned.txt $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 export SYNTH_CELL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -95,7 +102,10 @@ export SYNTH_TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SYNTH_CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SYNTH_MACRO_LEFS = $(SRAM_LEFS)
 export SYNTH_SDC = constraints/func.sdc
-export SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# Synthesis maps to no cell that the late kit bans. Left to the ECO, the four-input AOI/OAI cells of
+# drive 1 that synthesis chooses would take more than the 10% of instances that it may change.
+export SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+	$(shell sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' flow/late_kit_banned.txt)
 
 $(SYNTH_DIR)/inputs.sha256: $(SRAM_SLOW_LIBS) $(SRAM_LEFS) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES))
@@ -127,6 +137,34 @@ late-kit-test:
 	status=$$?; test $$status -ne 0 || { echo "late-kit-test: exit 0, a failure expected"; exit 1; }; \
 	grep -q 'no capacitance of met3' $(abspath $(BUILD)/late_kit_test.log) || { echo "late-kit-test: met3 not named"; exit 1; }; \
 	echo "late-kit-test: the kit without met3 is refused, as it must: $$(tail -1 $(abspath $(BUILD)/late_kit_test.log))"
+
+# the list against the Liberty's four-input AOI/OAI families, and a list without two of them
+late-kit-list-test:
+	python3 scripts/check_late_kit_list.py $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib flow/late_kit_banned.txt
+	@python3 scripts/check_late_kit_list.py $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+		tests/cases/late_kit/banned_without_bb.txt > $(BUILD)/late_kit_list_test.log 2>&1; \
+	status=$$?; test $$status -eq 1 || { echo "late-kit-list-test: exit $$status, 1 expected"; exit 1; }; \
+	for family in a2bb2oi o2bb2ai; do \
+		grep -q "^MISS $$family:" $(BUILD)/late_kit_list_test.log || { echo "late-kit-list-test: $$family not named"; exit 1; }; \
+	done; \
+	echo "late-kit-list-test: the list without a2bb2oi_1 and o2bb2ai_1 fails, as it must: $$(tail -1 $(BUILD)/late_kit_list_test.log)"
+
+# reset-domain crossings of the synthesized netlist, and a register port whose response
+# synchronizer the core reset clears at once
+RESET_CROSSINGS_OPTIONS = --rules flow/reset_crossings.toml --liberty $(SS_LIBS)
+
+$(SYNTH_DIR)/reset_crossings.rpt: $(SYNTH_NETLIST) scripts/check_reset_crossings.py flow/reset_crossings.toml
+	python3 scripts/check_reset_crossings.py $(SYNTH_NETLIST) $(RESET_CROSSINGS_OPTIONS) -o $@.new && mv $@.new $@
+
+reset-crossings: $(SYNTH_DIR)/reset_crossings.rpt
+
+reset-crossings-test: $(SRAM_SLOW_LIBS)
+	@python3 scripts/check_reset_crossings.py tests/cases/reset_crossings/register_port_async_clear.v \
+		$(RESET_CROSSINGS_OPTIONS) -o $(BUILD)/reset_crossings_test.rpt > /dev/null 2>&1; \
+	status=$$?; test $$status -eq 1 || { echo "reset-crossings-test: exit $$status, 1 expected"; exit 1; }; \
+	grep -q "MISS u_register_port.reg_ack .* on reg_clk" $(BUILD)/reset_crossings_test.rpt || { echo "reset-crossings-test: reg_ack not named"; exit 1; }; \
+	grep -q "MISS u_registers.u_rdata_gate.* can rise" $(BUILD)/reset_crossings_test.rpt || { echo "reset-crossings-test: the read-data gate not named"; exit 1; }; \
+	echo "reset-crossings-test: the port with an asynchronous clear fails, as it must: $$(tail -1 $(BUILD)/reset_crossings_test.rpt)"
 
 # layout through the OpenROAD flow scripts, stage by stage
 FLOW_RESULTS = $(FLOW_DIR)/results/sky130hd/$(TOP)/base
@@ -572,7 +610,7 @@ $(FLOW_DIR)/eqcheck.log: $(FLOW_DIR)/place.def
 
 eqcheck: $(FLOW_DIR)/eqcheck.log
 
-ci-flow: check-layout check-floorplan eqcheck
+ci-flow: check-layout check-floorplan eqcheck reset-crossings
 
 # each failure that ci-flow looks for, on an input that has it
 LAYOUT_FAILURES = tests/cases/ci_flow/unmatched_port.sdc:'FAIL  .*constraint matches nothing: get_ports scan_enable' \
@@ -639,22 +677,22 @@ $(FLOW_DIR)/route.png: $(FLOW_DIR)/route.def flow/picture.tcl
 picture: $(FLOW_DIR)/place.png
 route-picture: $(FLOW_DIR)/route.png
 
-.PHONY: transport endpoints all synth kit late-kit-list late-kit late-kit-test floorplan place cts grt route final gds banned run-summary views \
+.PHONY: transport endpoints all synth kit late-kit-list late-kit late-kit-test late-kit-list-test reset-crossings reset-crossings-test floorplan place cts grt route final gds banned run-summary views \
 	check-floorplan check-floorplan-test floorplan-fit-test arrangement-test outline-test check-layout eqcheck eqcheck-test ci-flow ci-flow-test picture route-picture FORCE
 FORCE:
 
 # testbench runs
 include tools/sim.mk
 include eco/eco.mk
-include eco/revb.mk
 include tools/checks.mk
 include tools/power.mk
 
-# the product's own checks on its three databases, and revision B's figures against the eco level's
-checks-product: gds views eco revb revb-views
+# the product's own checks on its two databases
+checks-product: gds views eco
 	@status=0; \
-	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco checks-revb || status=1; \
-	$(MAKE) --no-print-directory views-compare eco-views-compare revb-views-compare views-compare-test || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan xcheck eco-banned-test checks-eco || status=1; \
+	$(MAKE) --no-print-directory reset-crossings reset-crossings-test late-kit-list-test port-check-capture-test || status=1; \
+	$(MAKE) --no-print-directory views-compare eco-views-compare views-compare-test || status=1; \
 	exit $$status
 
 # Both products: their layouts, ECOs and revision B side by side after the shared kit views, then the
@@ -662,26 +700,25 @@ checks-product: gds views eco revb revb-views
 layouts:
 	$(MAKE) --no-print-directory kit $(KIT_LYT) $(LATE_KIT_FILES)
 	@status=0; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq gds views eco revb revb-views > $(SHARED_BUILD)/layout_bodensee_acq.log 2>&1 & five=$$!; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 gds views eco revb revb-views > $(SHARED_BUILD)/layout_bodensee_acq4.log 2>&1 & four=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq gds views eco > $(SHARED_BUILD)/layout_bodensee_acq.log 2>&1 & five=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 gds views eco > $(SHARED_BUILD)/layout_bodensee_acq4.log 2>&1 & four=$$!; \
 	wait $$five || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq.log; }; \
 	wait $$four || { status=1; tail -20 $(SHARED_BUILD)/layout_bodensee_acq4.log; }; \
 	exit $$status
 
-SIGNOFF_LEVELS = signoff/bodensee_acq.toml:base signoff/bodensee_acq.toml:eco \
-	signoff/bodensee_acq.toml:revb:$(SHARED_BUILD)/revb/design.json \
-	signoff/bodensee_acq4.toml:base signoff/bodensee_acq4.toml:eco \
-	signoff/bodensee_acq4.toml:revb:$(SHARED_BUILD)/bodensee_acq4/revb/design.json
+SIGNOFF_LEVELS = signoff/bodensee_acq.toml:base:$(SHARED_BUILD)/revb/design.json \
+	signoff/bodensee_acq.toml:eco:$(SHARED_BUILD)/revb/design.json \
+	signoff/bodensee_acq4.toml:base:$(SHARED_BUILD)/bodensee_acq4/revb/design.json \
+	signoff/bodensee_acq4.toml:eco:$(SHARED_BUILD)/bodensee_acq4/revb/design.json
 
 signoff: layouts
 	@status=0; \
-	bash scripts/signoff_levels.sh $(SHARED_BUILD)/signoff_logs $(SIGNOFF_LEVELS) > $(SHARED_BUILD)/signoff_levels.log 2>&1 & levels=$$!; \
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_levels.sh $(SHARED_BUILD)/signoff_logs $(SIGNOFF_LEVELS) \
+		> $(SHARED_BUILD)/signoff_levels.log 2>&1 & levels=$$!; \
 	$(MAKE) --no-print-directory PRODUCT=bodensee_acq checks-product || status=1; \
 	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 checks-product || status=1; \
 	wait $$levels || status=1; \
 	cat $(SHARED_BUILD)/signoff_levels.log; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq revb-compare || status=1; \
-	$(MAKE) --no-print-directory PRODUCT=bodensee_acq4 revb-compare || status=1; \
 	exit $$status
 
 ci:
@@ -698,13 +735,10 @@ $(LAYOUT_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/readme_picture.log; exit 1; }
 
-# pictures of the routed layout with the spare groups marked (grid yellow, cluster red), and of
-# revision B's patch (used spares red, the rest of the cluster yellow)
+# pictures of the routed layout with the spare groups marked (grid yellow, cluster red)
 SPARES_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),spares4,spares).png
-REVB_PICTURE = runs/$(if $(filter bodensee_acq4,$(PRODUCT)),revb4,revb).png
 
 spares-picture: $(SPARES_PICTURE)
-revb-picture: $(REVB_PICTURE)
 
 $(SPARES_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl scripts/mark_picture.py
 	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/spares_plain.png PICTURE_WIDTH=1200 PICTURE_DIE=1 \
@@ -712,11 +746,4 @@ $(SPARES_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl scripts/mark_picture.p
 		|| { tail -5 $(FLOW_DIR)/spares_picture.log; exit 1; }
 	python3 scripts/mark_picture.py $(FLOW_DIR)/spares_plain.png --def $< --mark '^spare_g:yellow' --mark '^spare_c:red' -o $@
 
-$(REVB_PICTURE): $(REVB_LAYOUT)/revb.def flow/picture.tcl scripts/mark_picture.py
-	LEF_FILES="$(CHECK_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(REVB_LAYOUT)/revb_plain.png PICTURE_WIDTH=1200 PICTURE_DIE=1 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(REVB_LAYOUT)/revb_picture.log 2>&1 \
-		|| { tail -5 $(REVB_LAYOUT)/revb_picture.log; exit 1; }
-	python3 scripts/mark_picture.py $(REVB_LAYOUT)/revb_plain.png --def $< --mark '^spare_c:yellow' \
-		--mark "^($$(awk 'NR > 1 {printf "%s%s", sep, $$2; sep = "|"}' $(REVB_LAYOUT)/spares_used.rpt))$$:red" --size 4 -o $@
-
-.PHONY: spares-picture revb-picture
+.PHONY: spares-picture

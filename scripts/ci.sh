@@ -43,66 +43,53 @@ step cases python3 model/gen_cases.py --check
 step views make views-compare-cases
 
 # Build the shared SRAM views before the flows start, because two makes that find them missing
-# write the same files.
+# write the same files. Both products are built from revision B's patched copy of the frozen
+# sources, which is made here first for the same reason.
 step kit make kit
+step revb-copy bash -c 'make revb-src && make PRODUCT=bodensee_acq4 revb-src'
 
 # Each product runs one make and one sign-off run at a time. Coverage and mutants are drawn on the
 # five-lane block only, since the RTL is shared. The flows keep going past a failed check, so that
-# the proof still runs.
+# the proof still runs. The frozen sources of revision A are held to their own testbench.
 five_lanes() {
-  if step_passed kit; then
+  if step_passed kit && step_passed revb-copy; then
     step flow make -k ci-flow THREADS=4 &
   else
-    not_run flow "kit views missing"
+    not_run flow "kit views or patched copy missing"
   fi
-  step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff_function &
+  if step_passed revb-copy; then
+    step function signoff run signoff/bodensee_acq.toml --only lock,design,bench,coverage,mutants \
+      --out build/signoff_function &
+  else
+    not_run function "no patched copy"
+  fi
   wait
 
-  step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test revb-checks-test &
+  step flow-checks-fail make ci-flow-test check-floorplan-test floorplan-fit-test \
+    reset-crossings-test late-kit-list-test &
   step early signoff run signoff/bodensee_acq.toml --early build/flow/place.def --out build/signoff_early &
   wait
 
-  # revision B: the patched copy's function, its synthesis with the proof, and the early checks on
-  # that netlist at the late kit's rules
-  step revb-copy make revb-src
-  if step_passed revb-copy; then
-    step revb-function signoff run signoff/bodensee_acq.toml -D design=build/revb/design.json \
-      --only lock,design,bench,coverage,mutants --out build/revb/signoff_function &
-    step revb-synth make revb-synth-proof late-kit &
-    wait
-  else
-    not_run revb-function "no patched copy"
-    not_run revb-synth "no patched copy"
-  fi
-  if step_passed revb-synth; then
-    step revb-early signoff run signoff/bodensee_acq.toml -D variant=revb -D design=build/revb/design.json \
-      --early build/revb/synth/bodensee_acq.v --out build/revb/signoff_early
-  else
-    not_run revb-early "no patched netlist"
-  fi
+  step frozen-function signoff run signoff/bodensee_acq.toml -D design=design.json --only lock,design,bench \
+    --out build/signoff_frozen
 }
 
 four_lanes() {
-  if step_passed kit; then
-    step acq4-flow make -k acq4-ci-flow THREADS=4 &
+  if step_passed kit && step_passed revb-copy; then
+    step acq4-flow make -k PRODUCT=bodensee_acq4 ci-flow THREADS=4 &
   else
-    not_run acq4-flow "kit views missing"
+    not_run acq4-flow "kit views or patched copy missing"
   fi
-  step acq4-function signoff run signoff/bodensee_acq4.toml --only lock,design,bench \
-    --out build/bodensee_acq4/signoff_function &
+  if step_passed revb-copy; then
+    step acq4-function signoff run signoff/bodensee_acq4.toml --only lock,design,bench \
+      --out build/bodensee_acq4/signoff_function &
+  else
+    not_run acq4-function "no patched copy"
+  fi
   wait
 
   step acq4-early signoff run signoff/bodensee_acq4.toml --early build/bodensee_acq4/flow/place.def \
     --out build/bodensee_acq4/signoff_early
-
-  step acq4-revb-copy make acq4-revb-src
-  if step_passed acq4-revb-copy; then
-    step acq4-revb-bench signoff run signoff/bodensee_acq4.toml -D design=build/bodensee_acq4/revb/design.json \
-      --only lock,design,bench --out build/bodensee_acq4/revb/signoff_bench
-  else
-    not_run acq4-revb-bench "no patched copy"
-  fi
 }
 
 five_lanes &
@@ -113,8 +100,8 @@ wait
 passed=0
 failed=0
 failures=""
-for name in model cases views kit function flow flow-checks-fail early revb-copy revb-function revb-synth revb-early \
-  acq4-function acq4-flow acq4-early acq4-revb-copy acq4-revb-bench; do
+for name in model cases views kit revb-copy function flow flow-checks-fail early frozen-function \
+  acq4-function acq4-flow acq4-early; do
   if [ -f "$logs/$name.result" ]; then
     read -r status seconds rest < "$logs/$name.result"
   else

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: signoff_levels.sh LOG_DIR CONFIG:VARIANT[:DESIGN] ...
 # Runs the sign-off command on each level, two at a time, each with its log in LOG_DIR, and exits 1
-# if any run fails.
+# if any run fails. SIGNOFF_ARGS, if set, is added to every run (--record, say).
 set -uo pipefail
 
 log_dir=$1
@@ -21,6 +21,10 @@ for level in "$@"; do
     args=(run "$config" -D "variant=$variant")
     if [ -n "$design" ]; then
         args+=(-D "design=$design")
+    fi
+    if [ -n "${SIGNOFF_ARGS:-}" ]; then
+        read -r -a extra <<< "$SIGNOFF_ARGS"
+        args+=("${extra[@]}")
     fi
     if [ ${#running[@]} -ge 2 ]; then
         finish_one
