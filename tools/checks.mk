@@ -78,7 +78,7 @@ latency-check-test: $(SRAM_MODELS)
 	@mkdir -p $(CHECKS_DIR)/latency_delayed/rtl
 	@cp $(RTL_FILES) $(CHECKS_DIR)/latency_delayed/rtl/
 	@patch -s -d $(CHECKS_DIR)/latency_delayed -p1 < tests/cases/latency/delayed_handoff.patch
-	$(call latency_run,delayed,$(addprefix $(CHECKS_DIR)/latency_delayed/,$(RTL_FILES)),$(CHECKS_DIR)/latency_delayed,$(LATENCY_LIMIT))
+	$(call latency_run,delayed,$(addprefix $(CHECKS_DIR)/latency_delayed/rtl/,$(notdir $(RTL_FILES))),$(CHECKS_DIR)/latency_delayed,$(LATENCY_LIMIT))
 	@test "$$(cat $(CHECKS_DIR)/latency_delayed/sim.status)" != 0 && grep -q '^delayed: latency [0-9]* cycles' \
 		$(CHECKS_DIR)/latency_delayed/sim.log || { echo "latency-check-test: the delayed copy passes"; exit 1; }
 	@echo "latency-check-test: the delayed copy fails, as it must"

@@ -36,7 +36,7 @@ $(POWER_DIR)/netlist.v: $(POWER_DIR)/inputs.sha256 $(SRAM_LEFS)
 		|| { tail -5 $(POWER_DIR)/netlist.log; exit 1; }
 
 # the workload, traced from the top of the netlist into a SAIF file
-$(POWER_DIR)/bench/bodensee_acq_tb.sv: tb/bodensee_acq_tb.sv
+$(POWER_DIR)/bench/bodensee_acq_tb.sv: $(REVB_SRC)/tb/bodensee_acq_tb.sv
 	@mkdir -p $(@D)
 	@test "$$(grep -cF '$(POWER_CLOCK_LOOP)' $<)" = 1 || { echo "power: the testbench's clock loop is not found once"; exit 1; }
 	sed 's|$(POWER_CLOCK_LOOP)|begin end|' $< > $@
@@ -51,7 +51,7 @@ $(POWER_DIR)/cells.vlt: $(CELL_VERILOG)/sky130_fd_sc_hd.v
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/netlist.v $(SRAM_MODELS) $(BENCH_FILES) $(POWER_DIR)/bench/bodensee_acq_tb.sv \
 		scripts/power_bench.sv $(POWER_DIR)/cells.vlt
-	printf '%s\n' $(GATE_MODELS) $(POWER_DIR)/cells.vlt $< $(filter-out tb/bodensee_acq_tb.sv,$(BENCH_FILES)) \
+	printf '%s\n' $(GATE_MODELS) $(POWER_DIR)/cells.vlt $< $(filter-out %/bodensee_acq_tb.sv,$(BENCH_FILES)) \
 		$(POWER_DIR)/bench/bodensee_acq_tb.sv scripts/power_bench.sv > $@
 
 $(POWER_DIR)/obj/bench: $(POWER_DIR)/files.f

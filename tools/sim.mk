@@ -1,12 +1,15 @@
 # testbench runs, included by the top Makefile
-# needs RTL_FILES, BUILD, PDK_ROOT, SRAM_DIR and SRAMS from the top Makefile
+# needs RTL_FILES, REVB_SRC, BUILD, PDK_ROOT, SRAM_DIR and SRAMS from the top Makefile
 
+# the testbench of the products' sources, revision B's patched copy
 BENCH_TOP = bodensee_acq_tb
-BENCH_FILES = tb/bodensee_acq_checks.sv tb/bodensee_acq_tb.sv
-BENCH_RUNS = workload registers reset_core reset_port rearm overrun fullscale short
+BENCH_FILES = $(REVB_SRC)/tb/bodensee_acq_checks.sv $(REVB_SRC)/tb/bodensee_acq_tb.sv
+BENCH_RUNS = workload registers reset_core reset_port rearm overrun fullscale short revision cand_status
 # the clock of the speed grade, from the constraints
 BENCH_PERIOD = +period_ns=$(shell sed -n 's/^set func_clk_period \([0-9.]*\)$$/\1/p' constraints/grade.sdc)
 BENCH_DIR = $(BUILD)/tb
+# the folder of the RTL files, all in one
+RTL_DIR = $(dir $(firstword $(RTL_FILES)))
 BENCH_SEED ?= 1
 SIM_THREADS = 4
 
@@ -82,8 +85,9 @@ xcheck-selftest: $(BENCH_DIR)/xcheck.f
 	mkdir -p $(BENCH_DIR)/xbad
 	cp $(RTL_FILES) $(BENCH_DIR)/xbad/
 	sed -i "/handoff_doppler <= '0;/d" $(BENCH_DIR)/xbad/acq_handoff.sv
-	! cmp -s rtl/acq_handoff.sv $(BENCH_DIR)/xbad/acq_handoff.sv
-	sed 's#^rtl/#$(BENCH_DIR)/xbad/#' $< > $(BENCH_DIR)/xbad.f
+	! cmp -s $(RTL_DIR)acq_handoff.sv $(BENCH_DIR)/xbad/acq_handoff.sv
+	sed 's#^$(RTL_DIR)#$(BENCH_DIR)/xbad/#' $< > $(BENCH_DIR)/xbad.f
+	grep -q '^$(BENCH_DIR)/xbad/' $(BENCH_DIR)/xbad.f
 	! poppy sim -f $(BENCH_DIR)/xbad.f --top xcheck_tb --seed $(BENCH_SEED) > $(BENCH_DIR)/xbad.log 2>&1
 	grep 'XCHECK FAIL' $(BENCH_DIR)/xbad.log
 
@@ -107,9 +111,10 @@ define port_mutant
 	mkdir -p $(PORT_CHECK_DIR)/$(1)
 	cp $(RTL_FILES) $(PORT_CHECK_DIR)/$(1)/
 	for file in $(or $(6),acq_sram_256x32.sv); do \
-		sed -i "$(2)" $(PORT_CHECK_DIR)/$(1)/$$file && ! cmp -s rtl/$$file $(PORT_CHECK_DIR)/$(1)/$$file || exit 1; \
+		sed -i "$(2)" $(PORT_CHECK_DIR)/$(1)/$$file && ! cmp -s $(RTL_DIR)$$file $(PORT_CHECK_DIR)/$(1)/$$file || exit 1; \
 	done
-	sed 's#^rtl/#$(PORT_CHECK_DIR)/$(1)/#' $< > $(PORT_CHECK_DIR)/$(1).f
+	sed 's#^$(RTL_DIR)#$(PORT_CHECK_DIR)/$(1)/#' $< > $(PORT_CHECK_DIR)/$(1).f
+	grep -q '^$(PORT_CHECK_DIR)/$(1)/' $(PORT_CHECK_DIR)/$(1).f
 	! poppy sim -f $(PORT_CHECK_DIR)/$(1).f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
 		--build-threads $(SIM_THREADS) +test=$(3) $(BENCH_PERIOD) > $(PORT_CHECK_DIR)/$(1).log 2>&1
 	grep -m 1 -A 1 '$(4)' $(PORT_CHECK_DIR)/$(1).log
@@ -127,4 +132,15 @@ port-check-test: $(BENCH_DIR)/bench.f
 	$(call port_mutant,always_open,s/(p0_active | p0_last_q)/(1'b1)/,registers,$(PORT_EXTRA),$(PORT_STOPPED))
 	@echo 'PORT CHECK TEST PASS'
 
-.PHONY: bench bench-four-state revb-bench-four-state xcheck xcheck-selftest port-check-test
+# In the scan capture cycle of the registers run, scan_en falls in the high phase after the last
+# shift edge. The check must pass there, and fail on a copy that reads scan_en at the falling edge.
+port-check-capture-test: PORT_CHECK_DIR = $(BENCH_DIR)/port_capture
+port-check-capture-test: $(BENCH_DIR)/bench.f
+	rm -rf $(PORT_CHECK_DIR)
+	mkdir -p $(PORT_CHECK_DIR)
+	$(call port_good,registers)
+	$(call port_mutant,scan_en_at_fall,s/(test_enable_taken || !rst_n)/(scan_en || !rst_n)/,registers,$(PORT_EXTRA),$(PORT_STOPPED),acq_sram_port_check.sv)
+	@echo 'PORT CHECK CAPTURE TEST PASS'
+
+.PHONY: bench bench-four-state revb-bench-four-state xcheck xcheck-selftest port-check-test \
+	port-check-capture-test
