@@ -29,6 +29,11 @@ export SPARE_LEAF_SPARES = 2
 export SPARE_LEAF_SLEW = 0.19
 export SPARE_LEAF_SHARE = 1
 
+# clock tree
+# At 0.22 ns a butterfly leaf read 151 ps at tt with the late kit's RC in run s14, against sign-off's
+# 150 ps (flow/bodensee_acq4.mk).
+export CTS_MAX_SLEW = 0.20
+
 # Repair keeps 10% off the capacitance and slew limits: in run s9 the port buffer of reg_wdata[25]
 # met both by the flow's estimate and drove 82.29 fF against 81.49 fF and 1.518 ns against 1.5 ns
 # once extracted.

@@ -98,6 +98,8 @@ export CTS_MAX_SLEW = 0.22
 # Repair aims past the closure margin of 0.6 ns, because routing lost 0.3 to 0.5 ns on the same
 # ends after the tree.
 export SETUP_SLACK_MARGIN = 0.8
+# the setup that sign-off must read at closure in func, which a last hold round may spend down to
+export CLOSURE_SETUP_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.15
 # the ECO's hold margin, kept by the handoff input (flow/common.tcl)
 export PORT_HOLD_MARGIN = 0.05
