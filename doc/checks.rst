@@ -29,18 +29,31 @@ The make targets are kept in the make include under ``tools/``.
 
 ``make checks-eco`` runs the scan shift simulation, the handoff latency and the X check on the ECO's netlist, the floorplan and scan check on the ECO's DEF, and requires the ECO's count of banned instances to be 0.
 The starting utilization is not checked again there, because it is a figure of the floorplan, which the ECO keeps with the outline and every macro (sign-off's ``frozen`` check).
-``make checks-revb`` runs the same checks on revision B's database, with the patched RTL for the latency check, and ``make revb-compare`` then holds revision B to its own floors: every path through the patch keeps at least 1.0 ns of setup at ss, and the worst setup at ss in func loses at most 50 ps against the ``eco`` level's sign-off figure.
-``make signoff`` runs the checks of all three databases of both products, and the comparison of their timing models with the flat timing (Timing models against the flat timing).
+Both databases of each product are revision B's, synthesized from the patched copy of the frozen sources, and the checks that read RTL read that copy.
+``make signoff`` runs the checks of both databases of both products, the reset-crossing, late-kit list and port-check capture tests with their bad inputs, and the comparison of their timing models with the flat timing (Timing models against the flat timing).
 
-Revision B
-==========
+Reset-domain crossings
+======================
 
-Revision B's ECO checks its own patch before anything is routed.
-``eco/revb_nets.py`` reads the ECO's report of every patch net and every database net that the patch loads, at ss with the late kit's wire capacitance on placement estimates, and fails a net whose capacitance passes its driver's ``max_capacitance`` in the ss Liberty or whose worst slew passes 1.5 ns.
-A driver without a limit, an unparsed line or an empty report fails too.
-The rewired netlist is proved equal to the patched RTL by the same proof as the placed netlists of CI, with the used spare flip-flops named after the RTL's registers in the proof's copy.
-``eco/revb_paths.tcl`` times the routed layout at ss in func, extracted at the late kit's rules, and reports the worst path through the output of every spare that the patch uses, and ``eco/revb_compare.py`` reads that report and both sign-off reports.
-``make revb-checks-test`` shows the net check failing on a net over its limits (``tests/cases/revb/patch_nets_over.rpt``) and the comparison failing on a level 70 ps behind ``eco`` with a patch path of 0.812 ns.
+``make reset-crossings`` reads the synthesized netlist and, for each reset pin, finds the registers that the pin clears or sets through its synchronizer and then every flip-flop, clock gate and macro pin that it does not clear but whose input it can change at its asynchronous assertion.
+Such an element on another clock must be the first stage of a synchronizer, a flip-flop whose output feeds only flip-flops of its own clock.
+One on the reset's own clock must match an entry of ``flow/reset_crossings.toml``, which gives the reason, and a clock gate that gates only registers that the reset clears is passed.
+For the entry of the read-data gate in ``u_registers`` the check also proves, by evaluating every input combination of the gate's enable, that no register moving to its reset value can raise the enable, so the assertion of ``rst_n`` can stop a load of ``rdata`` but never start one.
+An entry that matches nothing, a netlist cell without a Liberty view, an enable of more than 16 inputs and an assign statement in the netlist fail.
+Reset-domain crossings are not judged by the sign-off command, whose crossing check covers clock domains.
+``make reset-crossings-test`` runs the check on a small netlist of a register port whose response synchronizer the core reset clears at once (``tests/cases/reset_crossings/register_port_async_clear.v``), and passes only when it fails on ``reg_ack`` on ``reg_clk`` and on a read-data gate whose enable rises as the reset clears ``response``.
+
+Late kit's list
+===============
+
+``make late-kit-list-test`` holds ``flow/late_kit_banned.txt`` to the kit's typical Liberty: every four-input cell whose family name starts with ``a`` or ``o`` and ends in ``oi`` or ``ai``, and whose output is low with every input asserted and high with every input released, must have its smallest drive in the list, and no other cell may stand there as a four-input AOI/OAI.
+It also runs on the list as generated before ``a2bb2oi`` and ``o2bb2ai`` were matched (``tests/cases/late_kit/banned_without_bb.txt``), and passes only when that list fails on both families.
+
+Revision B's metal-only ECO
+===========================
+
+Release 1.4 made revision B by a metal-only ECO on each product's late-kit database.
+Its own checks (the patch-net check ``eco/revb_nets.py``, the proof of the rewired netlist, the patch paths of ``eco/revb_paths.tcl`` against ``eco/revb_compare.py``'s floors, and ``make revb-checks-test`` on ``tests/cases/revb``) are kept with the ECO's scripts and run at commit 3c5894f, and are not run on layouts synthesized from revision B's copy.
 
 Spares at placement
 ===================
@@ -187,23 +200,26 @@ It samples at the falling edge of ``clk``, where the port clock shows whether th
    ===========  ==========================================================  ==========================================
    closing      the ``clk`` edge after a selected port edge is also a       never, also in reset and scan
                 port edge
-   exact        a port edge with the select inactive follows a selected     ``scan_en`` high, or ``rst_n`` low then
-                port edge                                                   or at one of the two falling edges before
+   exact        a port edge with the select inactive follows a selected     the edge's test enable high, or ``rst_n``
+                port edge                                                   low then or at one of the two falling
+                                                                            edges before
    ===========  ==========================================================  ==========================================
 
 The wrapper's ``rst_n`` is the core reset after its synchronizer.
+The gates latch their test enable while ``clk`` is low, so the exact rule is waived for an edge by the value of ``scan_en`` before that rising edge, not at the falling edge where the rule is sampled: ``scan_en`` may fall in the high phase of the last shift cycle before a capture edge.
 The hold-over flops are set while it is low, so the first edge after its release passes as well and is exempt from the exact rule.
 A failure is reported with ``$error``, naming the instance, which fails the run in both simulators.
 The assertions count no edges, so a run in which no port is selected is not told apart; every run of the testbench reads the code memory or the banks.
 
 ``make port-check-test`` runs the unchanged RTL in the four-state simulator (``workload``, ``reset_core`` and ``registers``), and then copies of it with one change each.
 Every copy must fail with the expected message and without the other rule's message.
+``make port-check-capture-test`` runs ``registers``, whose last step has such a capture cycle, on the RTL and on a copy of the check that is waived by ``scan_en`` at the falling edge, which must fail with the exact rule's message.
 
 Timing models against the flat timing
 =====================================
 
-``make views-compare`` holds each hand-off timing model to the flat timing of its database, for func and shift at ss and ff, and ``eco-views-compare`` and ``revb-views-compare`` do the same for the other two levels.
-``make signoff`` runs all three for both products.
+``make views-compare`` holds each hand-off timing model to the flat timing of its database, for func and shift at ss and ff, and ``eco-views-compare`` does the same for the ECO.
+``make signoff`` runs both for both products.
 The model is read as a cell in a wrapper with the block's ports, and the routed database as it is with the view's SPEF.
 Both take the final SDC's port budgets with the clock at the clock port, the mode's case analysis, the port drivers and loads of func and the derates.
 For each port, clock, check (setup and hold at an input, latest and earliest arrival at an output) and edge of the data, the worst slack of the model is compared with that of the flat timing.
@@ -258,6 +274,16 @@ With that build its failing case was run by hand and stopped the workload at 1 u
                                 from port 1's gate enable (``workload``), with the hold-over       ``workload`` and
                                 flops reset to 0 (``reset_core``), and with port 0's enable tied   ``reset_core``, exact rule
                                 to 1 (``registers``)                                               in ``registers``
+   ``port-check-capture-test``  a copy of ``acq_sram_port_check.sv`` waived by ``scan_en`` at      exact rule fails in
+                                the falling edge, in the capture cycle of ``registers``            ``registers`` on every
+                                                                                                   port
+   ``reset-crossings-test``     ``tests/cases/reset_crossings/register_port_async_clear.v``,       ``reg_ack`` on
+                                a register port whose response synchronizer the core reset         ``reg_clk`` and the
+                                clears at once                                                     read-data gate fail
+   ``late-kit-list-test``       ``tests/cases/late_kit/banned_without_bb.txt``, the list           both families named,
+                                without ``a2bb2oi_1`` and ``o2bb2ai_1``                            fails
+   ``eco-banned-test``          ``tests/cases/banned/netlist_with_banned.v``, a netlist with       2 banned, fails
+                                one ``a2bb2oi_1`` and one ``o2bb2ai_1``
    ``power-test``               the stage's netlist with ``handoff_valid`` loaded from a tie       the workload fails at
                                 cell (``tests/cases/power/valid_stuck_high.tcl``)                  1 us, no report
    ===========================  =================================================================  ==========================

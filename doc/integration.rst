@@ -184,9 +184,9 @@ Resets
    * - ``rst_n``
      - 200 ns
      - The ``clk`` domain, which holds the engine, the register file, the memories' control, the handoff outputs and the candidate registers.
-       Memory contents are kept.
-       A register transfer that is not yet acknowledged is cancelled and served again after the reset.
-     - two stages on ``clk`` (``u_core_reset``), and two on ``reg_clk`` for the register port (``u_bridge_reset``)
+       The code memory keeps its contents.
+       A register transfer that is not acknowledged by the third ``reg_clk`` edge after ``rst_n`` falls is cancelled and served again after the reset.
+     - two stages on ``clk`` (``u_core_reset``), and two on ``reg_clk`` for the register port (``u_register_port.u_core_sync``)
    * - ``reg_rst_n``
      - 320 ns
      - The register port's handshake.
@@ -518,7 +518,7 @@ The Bodensee-ACQ interface document gives their exact behaviour.
 The candidate registers are copied at every handoff, and a core reset clears their valid bits, so a list read over several register accesses can mix two sweeps, or a sweep and the empty list after a reset.
 Software reads a consistent list as follows:
 
-1. Write 0x1 to ``CAND_STATUS`` to clear ``NEW`` (0x3 also clears ``MISSED``).
+1. Read ``CAND_STATUS``, whose ``MISSED`` tells whether a list was skipped, and write the value read back to it.
 2. Read the candidate registers that it needs (0x10 to 0x1F).
 3. Read ``CAND_STATUS``.
    If ``NEW`` is 0, every read of step 2 came from the same copy.
@@ -526,15 +526,18 @@ Software reads a consistent list as follows:
 
 ``NEW`` is 1 after a core reset because the reset replaces the list, so a core reset during any step is caught in the same way as a handoff.
 ``MISSED`` reports that at least one list was replaced before software cleared its ``NEW``, which tells software that it skipped a sweep's result.
+Writing back only the bits that were read keeps a ``MISSED`` that a copy sets between the read and the write, and the next pass reads it.
 
 ``IDENT`` reads the same on both revisions, so software tells them apart by ``REVISION``, which reads 1 on revision B.
 On revision A the number 0x0A is unused and reads 0, and ``CAND_STATUS`` reads 0 too.
 Software must therefore read ``REVISION`` before it relies on ``NEW``, because on revision A the procedure above would accept every list.
 
-Revision B is made on each product's late-kit layout by a metal-only ECO, so a chip moves from revision A to revision B without a change of base layers: the cells, fill cells, pins and outline are those of the ``eco`` layout, and only met1 to met4 and their vias differ.
-``make revb revb-views`` writes revision B's layout to ``build/revb/layout`` and its views (GDS, LEF, Liberty of func and shift and SPEF for ss and ff at the late kit's rules, netlist and SDC) to ``build/revb/layout/views``, and ``make acq4-revb acq4-revb-views`` the derivative's to ``build/bodensee_acq4/revb/layout``.
-The views keep the names and folders of the other variants' views, so the chip tells the revision by folder.
-The interface of the views is that of the ``eco`` variant, and revision B's new paths all start and end inside the block.
+Both products are synthesized and laid out from revision B's sources, a copy of the frozen sources of revision A with the patches of ``eco/revb`` applied, so the closed layout (``base``) and its late-kit ECO (``eco``) are revision B, and their views are those described above.
+Release 1.4 made revision B on each product's late-kit layout by a metal-only ECO on spare cells instead; that layout, its scripts and its views build at commit 3c5894f.
+
+Revision B also differs from revision A at the register port in two ways that the interface document gives in full.
+A core reset cancels a transfer that is not acknowledged by the third rising edge of ``reg_clk`` after ``rst_n`` falls, where revision A cancelled every transfer not acknowledged when ``rst_n`` fell but could take the fall inside the setup window of its handshake registers and acknowledge with part of the data.
+A write to ``CODE_DATA`` is acknowledged three ``clk`` cycles later than on revision A, once the code memory has closed it, so that a core reset cannot undo an acknowledged code write.
 
 Spare cells
 ===========

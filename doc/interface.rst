@@ -4,7 +4,8 @@ Bodensee-ACQ interface
 
 This document gives what is seen at the ports and registers of ``bodensee_acq``, fully enough to verify the block from them.
 The five-lane block and the four-lane derivative ``bodensee_acq4`` have the same ports, registers and timing at the ports, and differ only in the lane count that ``IDENT`` reads (5 or 4) and in the sweep time that follows from it (17,019 and 19,626 cycles in the testbench's workload).
-Revision B of release 1.4 adds two registers on both products, ``CAND_STATUS`` and ``REVISION``, and changes nothing else at the ports.
+Revision B adds two registers on both products, ``CAND_STATUS`` and ``REVISION``, and differs from revision A in two more points at the register port: the core reset (Resets and the handshake) and the acknowledge of a ``CODE_DATA`` write, which comes three ``clk`` cycles later.
+Both products are built as revision B.
 The processing behind them is given in the Bodensee-ACQ specification.
 
 Ports
@@ -76,11 +77,12 @@ The port is a four-phase request and acknowledge handshake on ``reg_clk``.
    For a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack`` until ``reg_ack`` falls.
    For a write, ``reg_rdata`` stays 0.
 3. The requester drops ``reg_req``.
-4. The block drops ``reg_ack``, and ``reg_rdata`` returns to 0.
+4. The block drops ``reg_ack``, and ``reg_rdata`` returns to 0, at the first ``reg_clk`` edge that samples ``reg_req`` low.
    The requester may raise ``reg_req`` again once it sees ``reg_ack`` low.
 
 The block captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the edge that accepts the request.
 An access takes at most 16 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, because the request and the response each cross a two-stage synchronizer.
+For a request raised or held while a reset is low, the 16 cycles count from the rise of the later reset.
 A read of an unused register number returns 0, and a write to one has no effect.
 
 Resets and the handshake
@@ -88,10 +90,11 @@ Resets and the handshake
 
 While ``reg_rst_n`` is low, or while the core is in reset as seen through the port's synchronizer, the port accepts no request and ``reg_ack`` stays low.
 
-- A core reset (``rst_n`` alone) cancels a transfer that is not yet acknowledged.
+- A core reset (``rst_n`` alone) cancels a transfer that the block has not acknowledged by the third rising edge of ``reg_clk`` after ``rst_n`` falls.
   The requester still holds ``reg_req``, and the transfer is served again, on the reset state, after the core leaves reset.
   A write that was performed before the reset is then performed again.
-- A core reset leaves an acknowledged transfer alone.
+- A core reset leaves a transfer acknowledged by that edge alone.
+  It was performed before the reset, so a read returns the value from before the reset, and a write to ``CODE_DATA`` is in the code memory.
   ``reg_ack`` and ``reg_rdata`` stay as they are until ``reg_req`` falls, and the transfer is never served again.
 - A register-port reset (``reg_rst_n`` alone) drops ``reg_ack``.
   A transfer in flight is either performed once in full or not performed at all, never in part.
@@ -137,14 +140,22 @@ WC marks a counter that any write clears, and W1C a bit that a write of 1 clears
 All registers are 0 after a core reset, except the constants ``IDENT`` and ``REVISION`` and ``CAND_STATUS.NEW``, which is 1.
 
 When an event and a register write meet in one cycle, a setting event wins over a write of 1 to ``OVERRUN``, ``CONFIG_ERROR``, ``NEW`` or ``MISSED``, and a clearing write wins over an increment of ``DROPPED`` or ``SWEEPS``.
+The status registers take their events at these ``clk`` edges:
+
+- A dropped sample sets ``OVERRUN`` and increments ``DROPPED`` at the second edge after the edge that samples it.
+- ``SWEEPS`` increments at the edge that raises ``handoff_valid``.
+- A frame counts in ``PENDING`` and ``PENDING_COUNT`` from the edge after the one that samples its last sample.
+- An idle engine starts the sweep of a pending frame, and raises ``BUSY``, one edge after the frame becomes pending.
 
 ``STATUS.BUSY`` is high while a sweep runs or a lane, fill or detect has work in flight.
+It falls within 8 cycles of a re-arm or of a clear of ``ENABLE``, unless a frame that a re-arm keeps starts a sweep.
 ``STATUS.PENDING`` is high while at least one frame is pending, and ``PENDING_COUNT`` gives their number (0 to 3).
+A frame leaves the queue one edge after its sweep starts, although its ring blocks stay protected until its forward transform has finished.
 
 ``CODE_DATA`` writes go to the code memory at ``CODE_ADDR``, and reads return the word at ``CODE_ADDR``.
 Both then increment ``CODE_ADDR``, wrapping from 511 to 0, so the memory is loaded with one write of ``CODE_ADDR`` and 512 writes of ``CODE_DATA``.
 A refused write (access C above) does not increment ``CODE_ADDR``.
-The code memory is not reset.
+The code memory is not reset, and the next sweep after a core reset uses its contents.
 
 The candidate registers hold the candidate list of the last completed sweep, best first, copied at the edge that raises ``handoff_valid``.
 Entry 0 equals the handoff outputs.

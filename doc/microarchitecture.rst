@@ -34,8 +34,7 @@ Modules
                                                                                         detect, capture
    ``acq_sync``             two-stage synchronizer                                      register path
    ``acq_reset_sync``       reset synchronizer with scan bypass                         ``u_core_reset``,
-                                                                                        ``u_port_reset``,
-                                                                                        ``u_bridge_reset``
+                                                                                        ``u_port_reset``
    =======================  ==========================================================  ===================
 
 The macro inside each SRAM wrapper is the instance ``u_macro``.
@@ -338,13 +337,17 @@ It accepts a request only in its idle state, with ``reg_req`` high, the core out
 It then captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` into registers that have no reset, and raises ``request``.
 When the synchronized ``response`` rises it loads ``reg_rdata`` from ``rdata`` (held data, stable while ``response`` is high), raises ``reg_ack`` and drops ``request``.
 It holds ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls, whatever the core does, then clears them and waits for ``response`` to fall before it accepts again.
-If the core enters reset before ``response`` is seen, it drops ``request``, waits for ``response`` to fall and then accepts the held request again.
-Its own state, ``request``, ``reg_ack`` and ``reg_rdata`` are reset by the synchronized ``reg_rst_n``.
+If the synchronized core reset falls before ``response`` is seen, it drops ``request``, waits for the core to leave reset and then accepts the held request again.
+Its own state, ``request``, ``reg_ack``, ``reg_rdata`` and both synchronizers are reset by the synchronized ``reg_rst_n`` alone, so the core reset reaches the port only through ``u_core_sync``.
 
 ``acq_registers`` runs on ``clk``.
 It synchronizes ``request`` with an ``acq_sync``, and on its rise performs the access with the held ``write``, ``address`` and ``wdata``, loads ``rdata`` (a register with no reset) and raises ``response``.
 It drops ``response`` when the synchronized ``request`` falls.
 Code memory reads and writes go through port 0 of ``u_code``.
+A read of ``CODE_DATA`` raises ``response`` four cycles after the access, with the word in ``rdata``, and a write three cycles after it, once the edge that closes the write at the macro has passed.
+An access needs ``idle``, a flip-flop that holds "no response and no code access waiting" and that the core reset clears, so the assertion of ``rst_n`` can stop a load of ``rdata`` but never start one.
+This is revision B, from which both products are built.
+Revision A's frozen RTL clears the response synchronizer with a third reset synchronizer (``u_bridge_reset``, asserted by ``rst_n`` at once), answers a code write at the access and has no ``idle`` (Bodensee-ACQ specification, Revision B).
 
 .. table:: ``acq_register_port`` ports
 

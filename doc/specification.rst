@@ -9,7 +9,7 @@ After a sweep of 32 hypotheses it hands the best peak to the tracking loops.
 The block is one flat level named ``bodensee_acq``, implemented on sky130hd at 90 MHz at ss_100C_1v60 with five lanes and nine SRAM macros.
 Releases 1.0 and 1.1 are the 80 MHz grade of the same function (see Speed grade).
 From release 1.3 the same RTL also builds a four-lane derivative, ``bodensee_acq4``, with eight SRAM macros and an outline of its own, for terminals whose acquisition budget is the 22,000-cycle sweep (see Products).
-Release 1.4 adds revision B of both products, two registers for the software that reads the candidate list, made by a metal-only ECO (see Revision B).
+Release 1.4 adds revision B of both products, two registers for the software that reads the candidate list, made then by a metal-only ECO. Revision B also repairs how the register port takes a core reset, and both products are laid out from its sources (see Revision B).
 Ports and registers are given in the Bodensee-ACQ interface document.
 The module structure and the timing contracts between modules are given in the Bodensee-ACQ microarchitecture document.
 The bit-exact reference model (``model/acq_model.py``) implements this specification and is the reference for every arithmetic rule below.
@@ -106,6 +106,7 @@ Two samples share a ring word: word ``w`` holds positions ``2w`` and ``2w + 1``.
 A word is written when its odd sample arrives.
 A lone even sample at the end of a burst is never written and belongs to no frame.
 Samples are ignored, and not counted, while ``CONTROL.ENABLE`` is clear and until the first ``sample_first`` after the engine is enabled.
+Writing 1 to ``ENABLE`` while it is set has no effect.
 
 Frames
 ------
@@ -131,12 +132,17 @@ The pending queue holds up to three frames.
 This is enough, because a burst that finds any block protected loses the rest of its samples.
 
 The burst spacing at which no sample is lost follows from the sweep time ``T`` (the longest sweep, see Schedule) and the forward transform time ``F`` (2,100 cycles at most).
+The two spacings below hold only after a burst that found the engine idle, with no sweep running and no frame pending when its first frame completed.
 A burst of 512 samples ending at cycle 0 forms frames at cycles -256, -128 and 0, which are swept one after another.
 The next burst writes block ``k`` from cycle ``B + 128k``, where ``B`` is the start of that burst.
 Block 0 is free after the forward transform of frame 0, block 1 after that of frame 1, and blocks 2 and 3 after that of frame 2, which ends at about ``2T + F``.
-A 512-sample burst is therefore loss-free when it starts at least ``2T + F - 256`` cycles after the end of the previous 512-sample burst.
+The next burst is therefore loss-free when it starts at least ``2T + F - 256`` cycles after the end of the 512-sample burst.
 With the measured sweeps this is about 36,000 cycles (400 us at 90 MHz) for the five-lane block and about 41,100 cycles (457 us) for the four-lane derivative.
-A burst of 256 samples or fewer forms at most one frame and can follow after ``F + 128`` cycles.
+A burst of 256 samples or fewer forms at most one frame, and the next burst can start ``F + 128`` cycles after its end.
+
+The frames of a burst that does not find the engine idle wait behind the earlier sweeps, and keep their blocks protected while they wait.
+Each frame brings one sweep, so a train of bursts is loss-free when each burst starts at least ``3T`` after the start of the burst before it if that burst has 512 samples, and at least ``T`` after it if that burst has 256 samples or fewer.
+This is 51,057 and 17,019 cycles (567 us and 189 us) for the five-lane block, and 58,878 and 19,626 cycles (654 us and 218 us) for the four-lane derivative.
 
 Arithmetic
 ==========
@@ -314,7 +320,10 @@ The burst in progress continues, and acquisition restarts with the next frame th
 
 Clearing ``CONTROL.ENABLE`` acts as a re-arm that lasts while the bit is clear.
 While it is clear, capture ignores samples and no sweep starts.
-``STATUS.BUSY`` falls within 8 cycles of the clear.
+
+A re-arm or disable also discards the frame of the sweep that it aborts.
+No sample taken at edge ``n + 4`` or later is dropped for a discarded frame, although a burst that has already dropped a sample drops the rest of it (see Overrun).
+``STATUS.BUSY`` falls within 8 cycles of a clear of ``ENABLE``, and within 8 cycles of a re-arm unless a kept frame starts a sweep.
 
 Schedule and sweep time
 =======================
@@ -397,7 +406,7 @@ The register file, the memories and the whole engine are in the ``clk`` domain.
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register-port domain.
 Each asserts asynchronously and is released through a two-stage synchronizer in its own domain.
-The register port learns of a core reset through a two-stage synchronizer on ``reg_clk``.
+The register port learns of a core reset through a two-stage synchronizer on ``reg_clk``, for its assertion as for its release, so the assertion of ``rst_n`` changes no input of a register on ``reg_clk`` but the synchronizer's first stage.
 
 .. table:: Resets
 
@@ -405,10 +414,12 @@ The register port learns of a core reset through a two-stage synchronizer on ``r
    Reset            Minimum low   What it does alone
    ===============  ============  ======================================================================
    ``rst_n``        200 ns        Clears the engine, the register file, the memories' control, the
-                                  handoff outputs and the candidate registers. Memory contents are
-                                  kept but undefined for the engine. A register transfer that is not
-                                  yet acknowledged is cancelled and served again after the reset. An
-                                  acknowledged transfer completes its handshake unchanged.
+                                  handoff outputs and the candidate registers. The code memory keeps
+                                  its contents, and the next sweep uses them. The engine does not use
+                                  the contents of the other memories again. A register transfer that
+                                  is not acknowledged by the third ``reg_clk`` edge after ``rst_n``
+                                  falls is cancelled and served again after the reset. One
+                                  acknowledged by then completes its handshake unchanged.
    ``reg_rst_n``    320 ns        Clears the register port's handshake. ``reg_ack`` falls. A transfer
                                   is either done once in full or not at all. The engine runs on.
    ===============  ============  ======================================================================
@@ -686,13 +697,18 @@ Revision B adds two registers that revision A leaves unused, ``CAND_STATUS`` (0x
 Their exact behaviour is given in the Bodensee-ACQ interface document.
 ``IDENT``, the handoff, the sweep, the handoff latency, the write path of the read-data register and every other register behave as in revision A.
 
-Revision A stays the frozen design.
-Its RTL, testbench, cases and model are not edited, and its synthesized netlists are unchanged.
-Revision B's RTL and model changes are patches in ``eco/revb``, which make applies in name order to a copy of each product's frozen sources, with a design file of its own for the copy (``make revb-src`` and ``make acq4-revb-src``).
+Revision B also repairs two faults of revision A at the register port.
+The port learns of a core reset through its synchronizer for the assertion as for the release, and an access in the core needs a flip-flop (``idle``) that the reset clears, so the assertion of ``rst_n`` changes no input of a register on ``reg_clk`` and can stop a load of the read data but never start one.
+A write to ``CODE_DATA`` is acknowledged after the edge that closes it at the macro, so a core reset can disturb only a code write whose transfer it then cancels.
+Its SRAM port check is waived for an edge by the test enable that the port's gate latched for that edge, so a scan capture cycle in which ``scan_en`` falls in the high phase of the last shift cycle passes.
 
-The change is made on the late-kit database of each product (the ``eco`` variant) by a metal-only ECO.
-No cell is added, removed, resized or moved, and only the signal metals (met1 to met4 and their vias) change, so the new logic is built from spare cells that are already placed in the base layers.
-Equivalence is then checked register by register between the patched RTL's netlist and the patched layout, so the RTL is written in the form that the metal patch takes:
+Revision A stays the frozen design.
+Its RTL, testbench, cases and model are not edited.
+Revision B's RTL, model and testbench changes are patches in ``eco/revb``, which make applies in name order to a copy of each product's frozen sources, with a design file of its own for the copy (``make revb-src`` and ``make acq4-revb-src``).
+Both products are synthesized and laid out from that copy.
+
+Release 1.4 made the two registers on the late-kit database of each product (the ``eco`` variant) by a metal-only ECO, which added, removed, resized or moved no cell and built the new logic from spare cells already placed in the base layers.
+Its equivalence was checked register by register between the patched RTL's netlist and the patched layout, so the RTL of the two registers is written in the form that the metal patch takes:
 
 - ``NEW`` and ``MISSED`` are two flip-flops on the ungated ``clk`` with the core reset, ``NEW`` set by it and ``MISSED`` cleared.
   They hold by feedback (the next state is ``set | (q & ~clear)``) and have no clock gate or enable, because only the D, Q and reset or set pins of a spare flip-flop can be rewired.
@@ -709,7 +725,7 @@ With the OR after the selection and gated by a read, a write still loads plain `
 
 The change comes to 30 two-input gates (three of them inverters) and two flip-flops, one reset to 1 and one to 0.
 The address decodes take 11 gates, the clear strobes 4, the next-state terms 7, the read terms 6 and the OR into the read-data register 2.
-The gate list that the ECO maps, ``eco/revb/patch.txt``, builds the same function from 30 spare gates and 4 spare buffers in the cluster (see Spare cells), in the forms that the spares offer.
+The gate list that the metal-only ECO maps, ``eco/revb/patch.txt``, builds the same function from 30 spare gates and 4 spare buffers in the cluster (see Spare cells), in the forms that the spares offer.
 
 Spare cells
 ===========
