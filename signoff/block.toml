@@ -31,9 +31,9 @@ reason = "the chains and their port gates are stitched by the layout flow after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.released", "u_register_port.u_core_sync.meta", "u_register_port.u_core_sync.q"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_register_port.u_core_sync.meta"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released through a two-stage synchronizer on clk; the register port takes both its assertion and its release through two stages on reg_clk"
+reason = "core reset pin, asserted at once and released through a two-stage synchronizer on clk; the register port takes both its assertion and its release through the first stage of u_register_port.u_core_sync, a two-stage synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "reset"
