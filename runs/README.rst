@@ -23,12 +23,12 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
    * - lane sizing
      - 39b9d84
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - lane-sizing.rst
    * - A (4 lanes)
      - bafb3fd
@@ -37,8 +37,8 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.15
      - 12
-     - 
-     - 
+     -
+     -
      - congestion-4-lanes.rst
    * - E (4 lanes)
      - bafb3fd
@@ -55,10 +55,10 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - global route
      - +0.56
      - 0
-     - 
+     -
      - 2
-     - 
-     - 
+     -
+     -
      - five-lanes.rst
    * - J (5 lanes)
      - aa2d27e
@@ -74,11 +74,11 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - aa2d27e
      - sign-off
      - pass
-     - 
+     -
      - pass
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - signoff-first.rst
    * - K (46%)
      - 6666658
@@ -178,17 +178,17 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.12
      - 1
      - 0
-     - 
+     -
      - power.rst (sign-off power only, 104.8 mW)
    * - power-2 first
      - 46132a2
      - global route
      - +0.26 at the tree stage
      - 0
-     - 
+     -
      - 2
-     - 
-     - 
+     -
+     -
      - the switch's owner terms crowd met2 in the band; density 0.55 and met2 reserve 0.05
    * - power-2
      - a83d43f
@@ -198,7 +198,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.13
      - 0
      - 0
-     - 
+     -
      - power.rst
    * - sign-off power-2 base
      - a83d43f
@@ -228,17 +228,17 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.13
      - 0
      - 0
-     - 
+     -
      - speed.rst: 1.1's RTL and flow at 11.111 ns; 107.8 mW
    * - a3 to a7
      - 68e695e
      - tree stage
      - +0.53 to +1.05 at the tree stage
      - 0
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - speed.rst: synthesis margins, a5 taken
    * - b1
      - b192c4f
@@ -248,17 +248,17 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.13
      - 0
      - 0
-     - 
+     -
      - speed.rst: a lane's sums lost 1.09 ns to detours; 106.4 mW
    * - b2
      - b192c4f with repair at 0.8 ns
      - global route
      - +1.01 at the tree stage
      - 0
-     - 
+     -
      - 1
-     - 
-     - 
+     -
+     -
      - repair at 0.8 ns; one met3 edge over in lane 1
    * - b3
      - da7cd6a without the port hold margin
@@ -268,7 +268,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.10
      - 0
      - 0
-     - 
+     -
      - speed.rst: density 0.50; handoff_rearm binds
    * - b4
      - ecc0d5c
@@ -278,7 +278,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - +0.11
      - 0
      - 0
-     - 
+     -
      - speed.rst: tree for depth and skew, port hold margin
    * - sign-off b4 base
      - ecc0d5c
@@ -287,7 +287,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.080
      - 0
-     - 
+     -
      - 338,240
      - speed.rst (105.62 mW)
    * - sign-off b4 eco
@@ -297,17 +297,17 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.072
      - 0
-     - 
+     -
      - 356,920
      - eco.rst (108.84 mW)
    * - acq4 synthesis
      - eec2560
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 1,848,264
      - four-lanes.rst: 23,389 cells at four lanes, outline fixed from it
    * - acq4 a (ring north)
@@ -315,10 +315,10 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - global route
      - +0.54
      - 0
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - four-lanes.rst: tree skew 0.564 ns, first route 5,098 tracks over; not taken
    * - acq4 b (ring in band)
      - eec2560
@@ -327,8 +327,8 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.15
      - 0
-     - 
-     - 
+     -
+     -
      - four-lanes.rst: tree skew 0.216 ns; taken as the rule
    * - acq4 c1
      - 2d647d2
@@ -347,7 +347,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.094
      - 0
-     - 
+     -
      - 288,070
      - four-lanes.rst (92.16 mW)
    * - sign-off acq4 c1 eco
@@ -357,7 +357,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.105
      - 0
-     - 
+     -
      - 303,460
      - eco.rst (94.96 mW, 9.58% changed)
    * - s1 (4 lanes, spares)
@@ -373,12 +373,12 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
    * - sign-off s5 acq4 base
      - 295683b
      - sign-off
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - spares.rst: clock check failed at four spare flip-flops, 225 ps at tt
    * - s8 (5 lanes)
      - b006aff
@@ -407,7 +407,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.002
      - 0
-     - 
+     -
      - 294,614
      - spares.rst: PASS, 92.81 mW
    * - sign-off acq4 s8 eco
@@ -417,7 +417,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.097
      - 0
-     - 
+     -
      - 310,014
      - spares.rst: PASS, 95.64 mW, 9.35% changed
    * - sign-off acq4 s8 revb
@@ -427,8 +427,8 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.097
      - 0
-     - 
-     - 
+     -
+     -
      - revb.rst: PASS, 0 cells changed, 61 nets rerouted
    * - s9 (5 lanes)
      - d6944b2
@@ -447,7 +447,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.104
      - 0
-     - 
+     -
      - 346,096
      - spares.rst: FAIL, electrical on one port net
    * - sign-off s9 eco
@@ -457,7 +457,7 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.107
      - 0
-     - 
+     -
      - 364,780
      - spares.rst: FAIL, 110.15 mW against 110
    * - sign-off s9 revb
@@ -467,8 +467,8 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      - +0.107
      - 0
-     - 
-     - 
+     -
+     -
      - revb.rst: FAIL, power goal as eco; 0 cells changed, 63 nets rerouted
    * - s10 (5 lanes)
      - working copy
@@ -560,3 +560,73 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      -
      -
      - release.rst: six levels PASS, own checks and 24 model comparisons pass, exit 0 in 1 h 58 min
+   * - s12 (5 lanes)
+     - e2d32bf's parent, working copy
+     - GDS, ECO
+     - +0.910
+     - 0
+     - +0.049
+     - 0
+     - 0
+     -
+     - repairs.rst: repairs in the frozen RTL; clock slew 266 ps at tt on two spare flip-flops (sign-off)
+   * - s12 (4 lanes)
+     - e2d32bf's parent, working copy
+     - GDS, ECO
+     - +0.650
+     - 0
+     - +0.129
+     - 0
+     - 0
+     -
+     - repairs.rst: slack and clock checks pass (sign-off)
+   * - s13 (5 lanes)
+     - e2d32bf
+     - GDS, ECO
+     - +0.835
+     - 0
+     - +0.082
+     - 0
+     - 0
+     -
+     - repairs.rst: group buffers share only within reach; passes (sign-off)
+   * - s14
+     - 6b8adda
+     - GDS, ECO
+     - +0.711
+     - 0
+     - +0.015
+     - 0
+     - 0
+     -
+     - repairs.rst: both products from revision B's copy, worst of four levels; clock slew 151, 159 and 167 ps at tt (sign-off)
+   * - s15
+     - 6b8adda with CTS_MAX_SLEW
+     - GDS, ECO
+     - +0.685
+     - 0
+     - -0.013
+     - 0
+     - 0
+     -
+     - repairs.rst: worst of four levels; clocks pass; derivative hold -0.013 ns at ff on handoff_rearm (sign-off)
+   * - s16, s17 (4 lanes)
+     - 6b8adda with hold margins
+     - GDS, ECO
+     - +0.955
+     - 0
+     - -0.001
+     - 0
+     - 0
+     -
+     - repairs.rst: 0.10 and 0.15 ns at the tree leave -0.001 ns (sign-off)
+   * - s18
+     - 294ab80
+     - GDS, ECO
+     - +0.686
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -
+     - repairs.rst: a last hold round after global route; worst of four levels, slack and clock checks pass on all four (sign-off)

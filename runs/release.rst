@@ -155,6 +155,13 @@ The 36 Liberty and SPEF files of its six view sets are byte-identical to those o
 
 ``.ci/run`` in a fresh clone of commit 64908bc with an empty ``HOME`` passed all 17 steps in 17 minutes 35 seconds, beside that ``make signoff``.
 
+Revision B laid out after the release
+=====================================
+
+From commit 6b8adda both products are synthesized and laid out from revision B's copy, which also repairs the register port's view of a core reset, the acknowledge of a ``CODE_DATA`` write and the SRAM port check in a scan capture cycle, with synthesis mapping to none of the late kit's banned cells (Reset crossing, port check and the late kit's list, runs s12 to s18).
+The levels are each product's ``base`` and ``eco`` of run s18; the ``revb`` levels and their metal-only ECO stay as release 1.4 built them, at commit 3c5894f.
+No release run was made on run s18.
+
 ===========
 Release 1.3
 ===========
