@@ -247,17 +247,17 @@ For the power section the reader found sound: the Liberty charging every SRAM cl
      - Each product's configuration fixes its design file, which names the frozen RTL and the locked bench, and an included file cannot override it. The ``revb`` level would then compare the revision-B netlist with revision A's RTL (the ``rtl`` check fails on ``rdata[0]`` at a read of 0x0A), and its bench, gate simulation, coverage and mutants would run the locked bench, which never touches 0x09 or 0x0A
      - high
      - The design file is a variable of each product's configuration (``design``), defaulting to the frozen one. ``make revb-src`` copies the frozen RTL, bench, model and cases, applies the patches of ``eco/revb`` and writes the copy's design file, and the ``revb`` level is run with ``-D design=`` that file in ``make signoff``, the release runs and CI
-     - The ``revb`` sign-off reports, whose design, bench, coverage and mutant checks run on the patched copy; the CI steps ``revb-function`` and ``acq4-revb-bench``
+     - The sign-off reports of every level, whose design, bench, coverage and mutant checks run on the patched copy from which both products are now built; the CI steps ``function`` and ``acq4-function``
    * - E2
      - About 25 two-input gates of patch over two to five grid groups give patch nets of 300 to 600 um, on which drive-1 NOR2, AOI21, OAI21 and XOR2 spares pass their capacitance limit or the 1.5 ns slew limit at ss with the late kit's wire capacitance, and no driver may be resized or buffered afterwards
      - high
      - Combinational spares are drive 2 or more, each group has a ``buf_4``, and a cluster of seven groups stands at the read-data and register-port registers (split between them where they lie apart, as on the derivative). The patch's nets are read at ss with the late kit's capacitance before routing, against each driver's limit and 1.5 ns, and the check fails on a miss
-     - ``patch_nets_check.rpt`` of each product's ECO (runs/revb.rst, which also records the first mapping that failed it); the ``revb`` electrical check
+     - ``patch_nets_check.rpt`` of each product's ECO in release 1.4 (runs/revb.rst, which also records the first mapping that failed it); the ``revb`` electrical check of release 1.4, at commit 3c5894f
    * - E3
      - The patch taken as the difference between two syntheses is thousands of cells, and an OR written as a new case of the read multiplexer loads ``wdata | 1`` on a write to 0x09 or 0x0A in the layout against ``wdata`` in the RTL
      - high
      - The patch is the hand-written gate list ``eco/revb/patch.txt`` against named nets of the eco database. The patched RTL ORs the status and revision bits into the read-data register's input after its write and code-data selection, gated by a read of their number, and the rewired netlist is proved equal to the patched RTL before routing
-     - The proof of the rewired netlist (runs/revb.rst); the ``revb`` equivalence and ``rtl`` checks; the bench run ``revision``, which writes 0x09 and 0x0A with ``NEW`` set and reads the code memory back
+     - The proof of the rewired netlist and the ``revb`` equivalence and ``rtl`` checks of release 1.4 (runs/revb.rst, at commit 3c5894f); the bench run ``revision``, which writes 0x09 and 0x0A with ``NEW`` set and reads the code memory back
    * - E4
      - A core reset during the software's read procedure cleared ``NEW`` in the first draft, so the software took entry 0 of the old sweep and three empty entries as one list
      - high

@@ -146,5 +146,5 @@ Against release 1.4 (sign-off run ``s11 eco``), the five-lane ECO draws 0.89 mW 
 The project's checks passed on all four databases: the scan shift through every chain, the handoff latency (8 cycles on RTL and netlist), the X check, the floorplan check, the banned counts, the reset crossings (0 misses on both products), the comparison of the hand-off models with the flat timing, and each bad-input test.
 
 The six mutants that survive the draws on both products are the register port's ``u_core_sync.q`` stuck at 1, the ring's ``p0_select_q`` not reset, ``u_core_reset.meta`` stuck at 1, the fill's shift-2 level, ``code_select`` not reset and ``position[0]`` stuck at 1 (Testbench, Surviving mutants).
-The tree targets of the flow are missed further than in release 1.4: the routed skew at ss is 0.395 ns on the five-lane block (0.340 ns in run s11) against 0.25 ns, and the insertion 4.387 ns and 3.879 ns (3.952 and 3.781 ns in runs s11 and s8) against the derivative's 3.7 ns, with the leaves' lower slew bound of run s15.
+The tree targets of the flow (final_tree.rpt) are missed further than in release 1.4: routed skew at ss 0.395 ns on the five-lane block (0.340 ns in run s11) and 0.280 ns on the derivative against 0.25 ns, insertion 4.387 ns against 4.2 ns and 3.879 ns against 3.7 ns (3.952 and 3.781 ns in runs s11 and s8), and 767 five-lane tree buffers against 677, with the leaves' lower slew bound of run s15.
 Nothing was run at tt for timing beyond sign-off's own corners, and no ``--release`` run was made on run s18.
