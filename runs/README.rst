@@ -630,3 +630,13 @@ Overflow counts gcell edges of global route, and DRC the router's violations.
      - 0
      -
      - repairs.rst: a last hold round after global route; worst of four levels, slack and clock checks pass on all four (sign-off)
+   * - clean make signoff s18
+     - f8efad8
+     - sign-off (clean clone)
+     - +0.686
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -
+     - repairs.rst: four levels PASS, record compared, own checks pass, netlists and DEF byte-identical, exit 0 in 55 min

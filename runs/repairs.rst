@@ -148,3 +148,7 @@ The project's checks passed on all four databases: the scan shift through every 
 The six mutants that survive the draws on both products are the register port's ``u_core_sync.q`` stuck at 1, the ring's ``p0_select_q`` not reset, ``u_core_reset.meta`` stuck at 1, the fill's shift-2 level, ``code_select`` not reset and ``position[0]`` stuck at 1 (Testbench, Surviving mutants).
 The tree targets of the flow (final_tree.rpt) are missed further than in release 1.4: routed skew at ss 0.395 ns on the five-lane block (0.340 ns in run s11) and 0.280 ns on the derivative against 0.25 ns, insertion 4.387 ns against 4.2 ns and 3.879 ns against 3.7 ns (3.952 and 3.781 ns in runs s11 and s8), and 767 five-lane tree buffers against 677, with the leaves' lower slew bound of run s15.
 Nothing was run at tt for timing beyond sign-off's own corners, and no ``--release`` run was made on run s18.
+
+``make signoff`` in a clean clone of commit f8efad8, with ``build`` linked to an empty folder, exited 0 after 55 minutes 18 seconds.
+Its synthesized netlists and its closed and ECO DEF files of both products equal the working build's byte for byte, all four levels gave SIGNOFF PASS with the record check comparing every figure with runs/signoff.csv (the lock not applicable in a clone), and every project check passed.
+``.ci/run`` in a clean clone of the same commit with an empty ``HOME`` passed all 13 steps in 4 minutes 56 seconds, beside it.
